@@ -1,0 +1,389 @@
+LAPPET-MBP design plan
+======================
+
+LAPPET-MBP is the book-delta engine of the market-data publisher. It keeps the
+aggregate book of 32 instrument slots in SRAM and turns each resolved level
+event from the matching engine into zero, one or two market-by-price records
+for the die-to-die transmit PHY. The chip carries eight copies. We build it as
+one flat ASAP7 block, ``lappet_mbp``, with the core clock ``clk`` at 889 ps
+(1.125 GHz) and the control clock ``ctl_clk`` at 4.0 ns.
+
+The behaviour at the ports and registers is specified in the LAPPET-MBP
+interface document. This plan covers the structure, the pipeline, the
+floorplan, the clocks and the budgets.
+
+Sizes
+-----
+
+We derive the main sizes from the requirements.
+
+- Throughput: one event every three cycles of 889 ps is 374.95 M events/s.
+  Nothing in the block stalls, so the event port has no ready.
+- Level store: 32 slots x 2 sides x 512 ticks = 32,768 levels. A level needs
+  26 bits of quantity, 12 bits of count and one parity bit, so sixteen
+  2048 x 39 macros hold the store with no spare word. The bank is tick[3:0]
+  and the word address is {slot, side, tick[8:4]}, so the levels of one row
+  spread over all sixteen banks and the sweep can clear sixteen words a cycle.
+- Bitmap: one 512-bit row per slot and side is 64 rows, held as two halves in
+  two 64 x 256 macros (ticks 0 to 255 and 256 to 511).
+- Bases and report sequences: 32 words each, in two 32 x 46 macros (32 data
+  bits, a loaded flag for the base, one parity bit).
+- Records: at most two per event, so the PHY port carries at most two words in
+  every three cycles. The third cycle is free for clear records.
+- Latency: 12 cycles from capture to launch of the first record, of the 16
+  allowed. The four spare cycles may only go after E8 (see Pipeline).
+
+The tick window TICKS is a parameter of the top, planned at 512. The
+requirements accept 384 to 512 after trial synthesis, chosen to bring the cell
+count nearest 48,000 at the same throughput.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``ingress``
+     - Input register at the west pins, parity, spacing, base store read, tick
+       offset and window check, the event pipeline register
+   * - Rank unit
+     - ``rank_unit``
+     - The two bitmap macros, the pending list of half-row images and the four
+       rank stages
+   * - Level store
+     - ``level_store``
+     - Sixteen banks, the 16:1 read mux, the quantity and count adders with
+       range checks and predicted parity, the write fan-out
+   * - Delta generator
+     - ``delta_gen``
+     - Record decisions, prices of moved levels, the sequence store, record
+       assembly
+   * - Output stage
+     - ``phy_tx``
+     - The crossing to the east, the output register beside the PHY, link-up
+       handling
+   * - Sweep
+     - ``sweep``
+     - Clears of one slot or all slots, base loads, the initial clear after a
+       core reset, clear records
+   * - Control
+     - ``ctl_port``, ``ctl_sync``, ``reg_block``
+     - The register port on ``ctl_clk``, the four-phase handshake into the
+       core, the register map and counters
+   * - Wrappers
+     - ``level_ram``, ``bitmap_ram``, ``small_ram``, ``clock_gate``,
+       ``sync_cell``, ``reset_sync``
+     - Every SRAM, clock gate and synchronizer
+
+Pipeline
+--------
+
+Edges are counted from E0, the edge at which the west input register captures
+the event. A macro access at Ek means that the macro samples its inputs at
+edge Ek.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - E0
+     - Input register captures ``ev_valid`` and ``ev_data``
+   * - E1
+     - Parity and spacing registered. Base store read. Bitmap read of both
+       halves of the event's row
+   * - E2
+     - Tick offset and window flag registered. 512-bit row registered, with
+       every occupancy change registered at E1 or earlier merged in
+   * - E3
+     - Rank stage 1: sixteen 32-bit group popcounts of the row as read, and
+       the masked count of the event's own group
+   * - E4
+     - Rank stage 2: the change registered at E2 applied as plus or minus one
+       on its group count, prefix sums over the groups, uncorrected depth, the
+       groups that hold the 9th to 12th levels
+   * - E5
+     - Rank stage 3: the 9th to 12th ticks selected inside their groups, with
+       the E2 change patched into the selected group words
+   * - E6
+     - Rank stage 4: correction for the change that arrived too late to
+       patch. Depth, tick10 and tick11 registered. Level store read of the
+       event's level
+   * - E7
+     - Level word registered through the 16:1 mux. Level store read of tick11
+   * - E8
+     - Level store write of the new word, driven straight from the adder. New
+       value, occupancy change and tick11's word registered. The event's
+       half-row image enters the pending list. Sequence store read
+   * - E9
+     - Record kinds and fields registered
+   * - E10
+     - Sequence store write. Records registered with their report sequences
+   * - E11
+     - Records cross east
+   * - E12
+     - First record launched from the output register beside the PHY
+   * - E13
+     - Second record launched
+
+Memory schedule
+^^^^^^^^^^^^^^^
+
+Every single-port macro is used by one event only within three consecutive
+edges: the level store at E6, E7 and E8, the bitmap read at E1, the base store
+at E1, and the sequence store at E8 and E10. With events at least three cycles
+apart no two events meet on one macro port, whatever the spacing. The level
+store's write at E8 lands one edge before the next event's read at E6 (its
+E9), so back-to-back events on one level see each other's result from the
+store itself.
+
+Bitmap hazards
+^^^^^^^^^^^^^^
+
+A level's occupancy changes only when its count crosses zero, which is known
+at E8. By then up to two later events have already read their rows. We
+therefore merge each change into later events at the latest point that still
+costs no extra stage:
+
+- a change registered at E1 or earlier is merged into the row register at E2;
+- a change registered at E2 (the event two before, at spacing 3 and 3) is
+  applied to the group count at E4 and patched into the selected group words
+  at E5;
+- a change registered at E3, E4 or E5 (the previous event at spacing 3, 4 or
+  5) is applied at E6 as a select among the 9th to 12th candidates and a plus
+  or minus one on depth and count.
+
+Only the previous event's change can be that late, so one correction is
+enough. A rank stage added before E6 would make the changes of two earlier
+events late and need a second correction with the 8th to 13th candidates. We
+therefore add no stage before E6.
+
+The bitmap macros have no write mask, so a write replaces a whole half-row.
+Each event carries the image of its own half-row from E2 to E8. Every
+same-half-row change registered from E2 to its own E8 is applied to that
+image, and its own change at E8. The image then enters the pending list, which
+keeps the newest image of each half-row and writes it to the macro in a cycle
+that no E1 read uses. An E1 read takes the pending image of its half-row when
+there is one.
+
+Clears
+^^^^^^
+
+A clear marks its slot as clearing at edge c. It waits until every event of
+the slot captured before c has passed E8, drops the slot's pending bitmap
+images, and then writes empty words into the level store (each bank in the
+cycles that events leave it free) and into the slot's four half-rows (only
+rows without a pending image). It then sends one clear record for the slot.
+The clear record needs a report sequence, and the sequence store is busy at
+E8 and E10 of every event, so it is numbered from a holding register that
+follows every write of the slot's sequence while the clear record is placed.
+
+Only the level store can hold a clear back, and only in the cycles in which
+events of other slots use its banks. A bank is busy in all three cycles of an
+event only for a top-ten removal whose eleventh level lies in the same bank,
+and removals are bounded by earlier inserts, so every clear ends.
+
+Floorplan
+---------
+
+The macros set the floorplan. Their LEF areas are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram7_2048x39
+     - 16
+     - 20.33 x 166.6
+     - 54,192
+   * - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+     - 3,112
+   * - fakeram_32x46
+     - 2
+     - 6.08 x 11.2
+     - 136
+   * - d2d_tx_phy
+     - 1
+     - 45 x 120
+     - 5,400
+   * - Total
+     -
+     -
+     - 62,840
+
+With about 8,000 um2 of standard cells after scan, clock tree and repair, 53%
+utilization needs a core of about 134,000 um2, a 2:1 rectangle of roughly
+520 x 260 um. The outline is set from the measured cell area at RTL freeze.
+
+- The sixteen level-store macros stand in one row along the south edge in
+  eight face-to-face pairs (R0 and MY), so that each pair's pins share one
+  channel. The row ends west of the PHY's halo, leaving about 20 um for the
+  output stage.
+- The north band, about 85 um tall, holds the logic in data-flow order from
+  west to east: ingress and the base store beside the event pins, the two
+  bitmap macros facing each other with the rank unit between them, the level
+  store controller above the middle of the row, then the delta generator and
+  the sequence store. The control port sits under its north pins.
+- The PHY abuts the east edge at its centre, with a 4 um placement halo and no
+  block routing on M1 to M7 over it.
+- Event port, ``clk`` and ``rst_n`` are on the west edge within the north
+  band. Control, scan and status pins are on the north edge, each status
+  register beside its pin. The lane ports are on the east edge at the PHY's
+  lane pins.
+
+The level-store write (E7 to E8) is the binding path: the adder, range checks
+and parity, then the fan-out to the farthest of sixteen banks. Facing the
+macros' pin edges toward the north band and placing the controller over the
+middle of the row keeps the farthest bank within about 170 um. If that is
+still short, the E7 register and adder are duplicated, one copy over each half
+of the row.
+
+Every fakeram input needs 50 ps of hold, so room is left beside the macros for
+hold buffers on about 600 inputs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 889 ps
+     - Core, every macro, the PHY
+   * - ``ctl_clk``
+     - 4.0 ns
+     - Control port only, asynchronous to ``clk``
+   * - both, in ``shift``
+     - 5.0 ns
+     - Driven in phase by the tester, ``scan_en`` = 1
+
+The two clocks meet only in the control handshake. The request and acknowledge
+levels each pass a two-flop synchronizer, and the address, data and read data
+are held stable around them, so these crossings are bounded by a maximum delay
+of one core period and carry no hold check.
+
+The PHY's internal clock latency of 140 ps appears in its Liberty as the clock
+pin's clock-tree path, so the tree reaches its ``clk`` pin 140 ps before the
+block's registers. The SRAM clock pins hang on the register tree, not on a
+tree of their own, so that they are clocked with the registers that feed them.
+
+Resets
+^^^^^^
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Two plain registers follow each synchronizer, and every other
+register uses a synchronous reset from them. The reset therefore reaches every
+register on one clock edge, and a falling reset never arrives at a register's
+data input in mid-cycle. The minimum low times follow from that chain and from
+the other domain's view of the reset (interface document, Resets).
+
+Modes
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 889 ps, ``ctl_clk`` 4.0 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both 5.0 ns
+     - ``scan_en`` = 1
+
+Full scan uses 16 chains balanced to one flip-flop and stitched by placement.
+A lockup latch is inserted where a chain passes from one clock to the other,
+and no chain ends on a synchronizer's first stage. ASAP7 scan flops have no
+asynchronous reset, which is why the RTL uses synchronous resets outside the
+reset synchronizers.
+
+Budgets
+-------
+
+The estimates below are at SS (0.63 V, 100 C) with 5% OCV and 27 ps of setup
+uncertainty. Port budgets count from the mean clock arrival at the registers,
+as for an abutted neighbour on the same clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget (ps)
+     - Derivation
+   * - Level store write, E7 to E8
+     - 821 SLVT, 962 LVT, of 889
+     - Register, adders and range checks, parity, fan-out to the farthest
+       bank, setup and uncertainty
+   * - Level store read, E6 to E7
+     - about 660
+     - Macro 240, farthest bank, 16:1 mux, setup and uncertainty
+   * - Rank stage 1
+     - about 650 SLVT
+     - 32-bit popcount of the row as read
+   * - Base subtract and window check, E1 to E2
+     - about 850 LVT
+     - Macro output, 33-bit subtract, compare
+   * - PHY data
+     - 612 for register and wire
+     - 889 - 140 early clock - 110 setup - 27 uncertainty
+   * - Event input
+     - 507 to the input register
+     - 889 - 355 - 27
+   * - Status output
+     - 372 from the status register
+     - 889 - 490 - 27
+   * - Control port
+     - 1,973
+     - 4,000 - 2,000 - 27
+
+A buffered M6 or M7 wire costs about 0.5 ps/um, so the 500 um crossing from
+the west band to the PHY takes about 250 ps and gets a stage of its own (E11).
+
+Power
+-----
+
+M1 and M2 carry the standard-cell rails. M8 and M9 carry the mesh, joined to
+the rails by sparse M5 straps and via stacks, and to the SRAMs' M4 pins. The
+PHY's M7 supply pins are fed from M8 straps. Signals use M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - Draw (mW)
+   * - fakeram7_2048x39
+     - 16
+     - 96
+   * - fakeram7_64x256
+     - 2
+     - 8
+   * - fakeram_32x46
+     - 2
+     - 3
+   * - d2d_tx_phy
+     - 1
+     - 35
+   * - Total of the macros
+     -
+     - 142
+
+The analysis is at SS. The limits are 3% of the supply on each rail
+(18.9 mV at 0.63 V) and 2% at the PHY's supply pins (12.6 mV), which the PHY's
+jitter budget assumes. The kit gives M8, M9 and V8 no resistance, so the flow
+and sign-off both take 0.401 ohm a square for M8 and M9 and 6.3 ohm a cut for
+V8. IR figures are estimates for that reason.

@@ -1,0 +1,55 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# The tester drives both clocks in phase during shift, so they are timed together.
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name ctl_clk -period 5000 [get_ports ctl_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift holds the scan enable high, so every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46}]
+
+# TESTER PORTS (clk)
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set core_inputs [get_ports {ev_valid ev_data[*] scan_in[*]}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports {st_link_up st_clear_busy st_error scan_out[*]}]
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# TESTER PORTS (ctl_clk)
+set control [at_mean_arrival ctl_clk]
+set control_inputs [get_ports {ctl_req ctl_we ctl_addr[*] ctl_wdata[*]}]
+set_input_delay {*}$control -max 2000 $control_inputs
+set_input_delay {*}$control -min 0 $control_inputs
+set control_outputs [get_ports {ctl_ack ctl_rdata[*]}]
+set_output_delay {*}$control -max 2000 $control_outputs
+set_output_delay {*}$control -min 0 $control_outputs
+
+# RESETS
+# Both resets assert asynchronously and are released through their own synchronizers, so they are bounded, not timed.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+# Hold is meaningless for an asynchronous assertion, so only the bound above is kept.
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
+
+# PHY LANES
+# d2d_lane and d2d_fclk are analog outputs wired straight from the PHY, with no arcs and no constraint.

@@ -28,11 +28,14 @@
   "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lappet_mbp_tb",
-    "files": ["tb/lappet_sim_pkg.sv", "tb/lappet_mbp_tb.sv"],
+    "files": ["tb/lappet_sim_pkg.sv", "tb/lappet_ref_model.sv", "tb/lappet_mbp_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=cases_a", "+test=cases_b", "+test=random +seed=1", "+test=clear_race +seed=2",
+                 "+test=resets +seed=3", "+test=link +seed=4", "+test=errors +seed=5", "+test=workload +seed=6",
+                 "+test=scan +seed=7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mbp_model.py",

@@ -104,7 +104,8 @@ module reg_block
   end
 
   // HANDSHAKE
-  // Every state but the ack waits on the sweep or on one edge, and a dropped request ends the transfer without ack.
+  // A request withdrawn while the sweep still owes a command or a base read ends the transfer without ack.
+  // The request is a ctl_clk level, so it is still high in REG_SERVE.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= REG_IDLE;
@@ -125,11 +126,9 @@ module reg_block
           end else if (!write && target == TARGET_BASE) begin
             state <= REG_BASE_READ;
             base_rd_valid <= 1'b1;
-          end else if (req) begin
+          end else begin
             state <= REG_ACK;
             ack <= 1'b1;
-          end else begin
-            state <= REG_IDLE;
           end
         end
         REG_COMMAND: begin

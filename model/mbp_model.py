@@ -57,8 +57,10 @@ SEEN = "seen"
 PHY_DROPPED = "phy_dropped"
 DROPPED = "dropped"
 
-# A clear record is launched somewhere in this many cycles after its control write
+# Cycles after a control write in which its clear records may be launched. A clear
+# of all slots sweeps 2,048 words of every level-store bank, so it gets far longer.
 CLEAR_RECORD_WINDOW = 650
+CLEAR_ALL_RECORD_WINDOW = 2700
 
 Event = namedtuple("Event", "kind side slot price quantity_delta count_delta stream parity")
 Record = namedtuple("Record", "kind side slot level price quantity count report stream")
@@ -225,10 +227,10 @@ class MbpModel:
             return PHY_DROPPED
         return SEEN
 
-    def _clear_fate(self, cycle):
+    def _clear_fate(self, cycle, window):
         if cycle is None:
             return SEEN
-        fates = {self._fate(edge) for edge in range(cycle, cycle + CLEAR_RECORD_WINDOW)}
+        fates = {self._fate(edge) for edge in range(cycle, cycle + window)}
         if len(fates) != 1:
             raise ModelError("link changes while a clear record may be launched")
         return fates.pop()
@@ -259,7 +261,8 @@ class MbpModel:
     def _clear_slots(self, slots, cycle):
         if self.level_fault is not None and (self.level_fault[0] >> 6) in slots:
             raise ModelError("level fault armed across a clear of its slot")
-        fate = self._clear_fate(cycle)
+        window = CLEAR_RECORD_WINDOW if len(slots) == 1 else CLEAR_ALL_RECORD_WINDOW
+        fate = self._clear_fate(cycle, window)
         records = []
         for slot in slots:
             self.books[(slot, 0)] = Book(0)
@@ -465,6 +468,9 @@ class MbpModel:
         return [(self._price(slot, tick), quantity, count)
                 for tick, quantity, count in self.levels(slot, side)[:TOP_LEVELS]]
 
+    def level(self, slot, side, tick):
+        return self.books[(slot, side)].level(tick)
+
     def depth(self, slot, side, tick):
         return self.books[(slot, side)].depth(tick)
 
@@ -513,12 +519,13 @@ class Receiver:
             self.books[(record.slot, 1)] = []
             return
         book = self.books.setdefault((record.slot, record.side), [])
+        # A receiver that missed records (link down, MOVED_PARITY) keeps going on what it holds
         position = record.level - 1
         if record.kind == NEW:
             book.insert(position, (record.price, record.quantity, record.count))
-        elif record.kind == CHANGE:
+        elif record.kind == CHANGE and position < len(book):
             book[position] = (record.price, record.quantity, record.count)
-        elif record.kind == DELETE:
+        elif record.kind == DELETE and position < len(book):
             del book[position]
 
     def book(self, slot, side):

@@ -1,0 +1,73 @@
+// Saturated prefix sums of the group counts and the groups that hold the ninth to twelfth levels.
+module rank_prefix #(
+  parameter int GROUPS = 16
+) (
+  input  logic [GROUPS-1:0][5:0] count,         // occupied levels per group, in rank order
+  input  logic                   early,         // one change arrived after the row was read
+  input  logic                   early_set,
+  input  logic [3:0]             early_group,
+  output logic [3:0][GROUPS-1:0] hot,           // hot[k][g]: group g holds level 9 + k
+  output logic [GROUPS:0][3:0]   ahead          // levels in the groups before g, saturated at 15
+);
+
+  function automatic logic [3:0] add_saturated(input logic [3:0] left, input logic [3:0] right);
+    logic [4:0] total;
+    total = {1'b0, left} + {1'b0, right};
+    return total[4] ? 4'd15 : total[3:0];
+  endfunction
+
+  logic [4:0][GROUPS-1:0][3:0] sum;
+  logic [GROUPS:0][3:0]        raw;
+  logic [GROUPS:0]             raise;
+  logic [GROUPS:0]             lower;
+  logic [3:0][GROUPS:0]        below;
+
+  // INCLUSIVE SUMS, FOUR LEVELS OF SPAN 1, 2, 4, 8
+  for (genvar g = 0; g < GROUPS; g++) begin : g_sum
+    assign sum[0][g] = (count[g][5:4] != 2'd0) ? 4'd15 : count[g][3:0];
+    for (genvar level = 0; level < 4; level++) begin : g_level
+      if (g >= (1 << level)) begin : g_add
+        assign sum[level + 1][g] = add_saturated(sum[level][g], sum[level][g - (1 << level)]);
+      end else begin : g_pass
+        assign sum[level + 1][g] = sum[level][g];
+      end
+    end
+  end
+
+  // EARLY CHANGE
+  // The counts come from the row as read, so the change moves every later sum by one. The
+  // thresholds are moved instead of the sums to keep the adjustment off the prefix path.
+  always_comb begin
+    for (int g = 0; g <= GROUPS; g++) begin
+      raw[g] = (g == 0) ? 4'd0 : sum[4][g - 1];
+      raise[g] = early && early_set && (int'(early_group) < g);
+      lower[g] = early && !early_set && (int'(early_group) < g);
+      for (int k = 0; k < 4; k++) begin
+        if (raise[g]) begin
+          below[k][g] = raw[g] < 4'(8 + k);
+        end else if (lower[g]) begin
+          below[k][g] = raw[g] < 4'(10 + k);
+        end else begin
+          below[k][g] = raw[g] < 4'(9 + k);
+        end
+      end
+      if (raise[g]) begin
+        ahead[g] = add_saturated(raw[g], 4'd1);
+      end else if (lower[g]) begin
+        ahead[g] = raw[g] - 4'd1;
+      end else begin
+        ahead[g] = raw[g];
+      end
+    end
+  end
+
+  // GROUP OF EACH LEVEL
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        hot[k][g] = below[k][g] && !below[k][g + 1];
+      end
+    end
+  end
+
+endmodule

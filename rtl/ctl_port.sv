@@ -62,7 +62,7 @@ module ctl_port (
       state <= PORT_IDLE;
       request <= 1'b0;
     end else begin
-      unique case (state)
+      case (state)
         PORT_IDLE: begin
           if (ctl_req && quiet) begin
             state <= PORT_REQUEST;
@@ -90,6 +90,9 @@ module ctl_port (
           state <= PORT_GAP;
         end
         PORT_GAP: begin
+          state <= PORT_IDLE;
+        end
+        default: begin
           state <= PORT_IDLE;
         end
       endcase

@@ -113,7 +113,7 @@ module reg_block
       cmd_valid <= 1'b0;
       base_rd_valid <= 1'b0;
     end else begin
-      unique case (state)
+      case (state)
         REG_IDLE: begin
           if (req) begin
             state <= REG_SERVE;
@@ -164,6 +164,9 @@ module reg_block
             state <= REG_IDLE;
             ack <= 1'b0;
           end
+        end
+        default: begin
+          state <= REG_IDLE;
         end
       endcase
     end

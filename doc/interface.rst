@@ -443,23 +443,24 @@ initial clear is applied after it.
 Control reset
 ^^^^^^^^^^^^^
 
-While ``ctl_rst_n`` is low ``ctl_ack`` stays low and no transfer is accepted.
+From the third ``ctl_clk`` edge after ``ctl_rst_n`` falls, and while it stays
+low, ``ctl_ack`` is low and no transfer is accepted.
 A transfer in progress is abandoned. If the core had already applied it, the
 effect stays. A command that was waiting in the core for a running clear is
 withdrawn and not applied. The core side returns its half of the handshake to
 idle when it sees the control reset. The core, the books and the record stream
 are not affected.
 
-A first transfer may start in the first ``ctl_clk`` cycle after
-``ctl_rst_n`` rises. It is acknowledged once the core side has returned to
-idle.
+A requester may raise ``ctl_req`` in the first ``ctl_clk`` cycle after
+``ctl_rst_n`` rises. The port starts the transfer once its own reset has ended
+and the core side has returned to idle, and acknowledges it as usual.
 
 Control port
 ------------
 
 A transfer starts at the ``ctl_clk`` edge at which ``ctl_req`` is sampled high
-while the port is idle. ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` are taken at
-that edge and must be held until ``ctl_ack``. ``ctl_ack`` is high for exactly
+while the port is idle. ``ctl_req``, ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``
+must then be held until ``ctl_ack``. ``ctl_ack`` is high for exactly
 one cycle, with ``ctl_rdata`` valid in that cycle for a read (0 for a write).
 The port ignores ``ctl_req`` in the cycle after ``ctl_ack``. A request sampled
 high at the edge after that starts the next transfer, so a requester may keep

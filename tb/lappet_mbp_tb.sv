@@ -79,11 +79,15 @@ module lappet_mbp_tb;
   int          high_ps;
   int          errors_seen = 0;
   string       first_error = "";
+  bit          verbose = 1'b0;
+  int          max_errors = 8;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("max_errors=%d", max_errors));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps   = period_ps / 2;
   end
@@ -135,7 +139,7 @@ module lappet_mbp_tb;
     $display("ERROR %0t ns edge %0d: %s", $realtime, edge_no, message);
     if (first_error == "")
       first_error = message;
-    if (errors_seen >= 8) begin
+    if (errors_seen >= max_errors) begin
       $display("BENCH FAIL %s", first_error);
       $finish;
     end
@@ -267,6 +271,8 @@ module lappet_mbp_tb;
   int counter_reset_high [COUNTERS];
   int error_hold_until = 0;
   int ctl_reset_release_edge = NONE;
+  int core_reset_from  = NONE;
+  int core_reset_until = NONE;
 
   // Figures and coverage
   int latency_min      = 1000;
@@ -281,6 +287,8 @@ module lappet_mbp_tb;
   int clear_records_checked = 0;
   int outcome_count [4];
   int cause_count [11];
+
+  logic [31:0] bases [SLOTS];
 
   // STIMULUS SCHEDULES
   logic [95:0] ev_schedule [int];
@@ -339,8 +347,6 @@ module lappet_mbp_tb;
 
     if (last_clear_end != NONE && c < last_clear_end + 2)
       fail($sformatf("clear took effect at edge %0d, less than two edges after the last clear ended at %0d", c, last_clear_end));
-    while (command_queue.size() > 0 && commands[command_queue[0]].maybe && commands[command_queue[0]].applied)
-      void'(command_queue.pop_front());
     if (command_queue.size() == 0) begin
       fail($sformatf("st_clear_busy rose (clear at edge %0d) with no clear command outstanding", c));
       return;
@@ -377,6 +383,10 @@ module lappet_mbp_tb;
     endcase
     current_clear = run;
     open_clears.push_back(run);
+    if (verbose)
+      $display("edge %0d: clear of command %0d takes effect", c, id);
+    if (covers(run, race_slot))
+      race_clear_edges.push_back(c);
   endfunction
 
   function automatic void end_clear(int e);
@@ -386,6 +396,8 @@ module lappet_mbp_tb;
     end
     current_clear.e = e;
     current_clear.running = 1'b0;
+    if (verbose)
+      $display("edge %0d: clear ends", e);
     if (!current_clear.initial_clear && !current_clear.had_events && current_clear.slots.size() == 1 &&
         e - current_clear.c > SLOT_CLEAR)
       fail($sformatf("clear of slot %0d ran %0d cycles with no events", current_clear.slots[0], e - current_clear.c));
@@ -395,17 +407,12 @@ module lappet_mbp_tb;
 
   // RESETS SEEN BY THE CHECKER
   function automatic void on_reset_assert(int r);
-    int launches [$];
     reset_count++;
     reset_edge = r;
     init_done = 1'b0;
     cycle0 = NONE;
     optional_until = r + 3;
-    foreach (expected[m])
-      if (m >= r - 1)
-        launches.push_back(m);
-    foreach (launches[i])
-      expected.delete(launches[i]);
+    expected.delete();
     open_clears.delete();
     current_clear = null;
     last_clear_end = NONE;
@@ -658,6 +665,7 @@ module lappet_mbp_tb;
     int k;
     logic [127:0] seen [$];
     k = edge_no;
+    seen.delete();
     if (k >= 0) begin
       samp_busy.push_back(st_clear_busy);
       samp_link.push_back(st_link_up);
@@ -674,6 +682,24 @@ module lappet_mbp_tb;
       else if (in_reset) begin
         in_reset = 1'b0;
         on_reset_release(k);
+      end
+
+      // clears
+      if (!in_reset && !scan_dirty && release_edge != NONE) begin
+        if (!init_done) begin
+          if (!st_clear_busy) begin
+            init_done = 1'b1;
+            cycle0 = k + 1;
+            if (k - 1 - release_edge > INITIAL_CLEAR)
+              fail($sformatf("initial clear took %0d cycles", k - 1 - release_edge));
+            end_clear(k - 1);
+            case_begin();
+          end
+        end
+        else if (k >= 1 && samp_busy[k] && !samp_busy[k - 1])
+          start_clear(k - 1);
+        else if (k >= 1 && !samp_busy[k] && samp_busy[k - 1])
+          end_clear(k - 1);
       end
 
       // status outputs
@@ -698,24 +724,6 @@ module lappet_mbp_tb;
         end
       end
 
-      // clears
-      if (!in_reset && !scan_dirty && release_edge != NONE) begin
-        if (!init_done) begin
-          if (!st_clear_busy) begin
-            init_done = 1'b1;
-            cycle0 = k + 1;
-            if (k - 1 - release_edge > INITIAL_CLEAR)
-              fail($sformatf("initial clear took %0d cycles", k - 1 - release_edge));
-            end_clear(k - 1);
-            case_begin();
-          end
-        end
-        else if (k >= 1 && samp_busy[k] && !samp_busy[k - 1])
-          start_clear(k - 1);
-        else if (k >= 1 && !samp_busy[k] && samp_busy[k - 1])
-          end_clear(k - 1);
-      end
-
       // maybe-commands that a control reset withdrew
       while (command_queue.size() > 0 && commands[command_queue[0]].maybe &&
              !commands[command_queue[0]].applied && k > commands[command_queue[0]].maybe_until)
@@ -736,6 +744,8 @@ module lappet_mbp_tb;
         if (when != edge_time[k])
           fail($sformatf("record captured at %0t, not at a clk edge of this cycle", when));
         seen.push_back(word);
+        if (verbose)
+          $display("edge %0d: captured %s", k, record_text(word));
       end
       if (lappet_sim_pkg::phy_dropped != phy_drops_seen) begin
         int delta;
@@ -785,6 +795,10 @@ module lappet_mbp_tb;
         actions.delete(k);
       end
       req_hist.push_back(lappet_sim_pkg::phy_link_request);
+      if (k + 1 == core_reset_from)
+        rst_n = 1'b0;
+      if (k + 1 == core_reset_until)
+        rst_n = 1'b1;
       if (ev_schedule.exists(k + 1)) begin
         ev_valid = 1'b1;
         ev_data  = ev_schedule[k + 1];
@@ -902,6 +916,9 @@ module lappet_mbp_tb;
   bit ctl_outstanding = 1'b0;
   bit ctl_abort       = 1'b0;
   bit ctl_ack_last    = 1'b0;
+  int ctl_requests    = 0;
+  int ctl_acks        = 0;
+  int ctl_abandoned   = 0;
   bit ctl_check_on    = 1'b1;
   int ctl_transfers   = 0;
 
@@ -911,9 +928,14 @@ module lappet_mbp_tb;
         fail("ctl_ack high while ctl_rst_n is low");
       else if (ctl_ack === 1'b1 && ctl_ack_last)
         fail("ctl_ack high for more than one cycle");
-      else if (ctl_ack === 1'b1 && !ctl_outstanding)
+      else if (ctl_ack === 1'b1 && ctl_acks + ctl_abandoned >= ctl_requests)
         fail("ctl_ack with no transfer in progress");
     end
+    if (ctl_ack === 1'b1 && ctl_rst_n)
+      ctl_acks++;
+    if (verbose && (ctl_ack !== ctl_ack_last || ctl_req))
+      $display("%0t ctl: rst_n %b req %b we %b addr %04h ack %b rdata %08h", $realtime, ctl_rst_n, ctl_req, ctl_we,
+               ctl_addr, ctl_ack, ctl_rdata);
     ctl_ack_last = ctl_ack === 1'b1;
   end
 
@@ -956,6 +978,7 @@ module lappet_mbp_tb;
     ctl_wdata = wdata;
     ctl_abort = 1'b0;
     ctl_outstanding = 1'b1;
+    ctl_requests++;
     start_edge = edge_no;
     start_time = $realtime;
     resets_at_start = reset_count;
@@ -966,8 +989,10 @@ module lappet_mbp_tb;
     waited = 0;
     forever begin
       @(negedge ctl_clk);
-      if (ctl_abort)
+      if (ctl_abort) begin
+        ctl_abandoned++;
         break;
+      end
       if (ctl_ack === 1'b1) begin
         done = 1'b1;
         rdata = ctl_rdata;
@@ -1054,18 +1079,26 @@ module lappet_mbp_tb;
   endtask
 
   // RESET DRIVERS
-  task automatic core_reset(int cycles);
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (cycles) @(negedge clk);
-    rst_n = 1'b1;
+  // The checker drives rst_n, so that the edges of the reset are known exactly
+  task automatic core_reset(int cycles, bit event_after = 1'b0);
+    int from;
+    from = edge_no + 2;
+    core_reset_from = from;
+    core_reset_until = from + cycles;
+    wait_until_edge(from + 1);
+    if (event_after)
+      ev_schedule[from + cycles] = make_event(0, 0, 0, int'(bases[0]) + 10, 100, 1, 1);
+    wait_until_edge(from + cycles - 1);
   endtask
 
+  // The control reset moves 1 ns after a falling ctl_clk edge, clear of the checks made at that edge
   task automatic ctl_reset(int cycles);
     @(negedge ctl_clk);
+    #1.0;
     ctl_rst_n = 1'b0;
     ctl_abort = 1'b1;
     repeat (cycles) @(negedge ctl_clk);
+    #1.0;
     ctl_rst_n = 1'b1;
     ctl_reset_release_edge = edge_no;
   endtask
@@ -1120,7 +1153,9 @@ module lappet_mbp_tb;
       @(tick_done);
       guard++;
       if (guard > 20000) begin
-        fail("bench: activity did not settle");
+        fail($sformatf("bench: activity did not settle (%0d records, %0d clears, %0d commands, %0d events due, clear %0d, lock %0d)",
+                       expected.size(), open_clears.size(), command_queue.size(), ev_schedule.size(),
+                       current_clear != null, ctl_lock));
         return;
       end
     end
@@ -1388,7 +1423,6 @@ module lappet_mbp_tb;
   endtask
 
   // TESTS
-  logic [31:0] bases [SLOTS];
 
   function automatic void pick_bases();
     for (int s = 0; s < SLOTS; s++)
@@ -1441,13 +1475,505 @@ module lappet_mbp_tb;
     check_registers();
   endtask
 
+  // Event helpers for directed tests
+  int next_at = 0;
+
+  // Schedules ev at least `spacing` edges after the previous one, once the model has seen that one
+  task automatic send(logic [95:0] ev, int spacing = 3);
+    int at;
+    at = next_at;
+    if (at < edge_no + 2)
+      at = edge_no + 2;
+    wait_until_edge(at - 2);
+    send_at(at, ev);
+    next_at = at + spacing;
+  endtask
+
+  function automatic int price_of(int slot, int t);
+    return int'(model.base[slot]) + t;
+  endfunction
+
+  task automatic send_level(int kind, int side, int slot, int t, int dq, int dc, int spacing = 3);
+    stream_number++;
+    send(make_event(kind, side, slot, price_of(slot, t), dq, dc, stream_number), spacing);
+  endtask
+
+  // An event that changes the occupancy of a random level: an insert or a full removal
+  function automatic logic [95:0] toggle_event(int slot, int side, int low, int high);
+    int t;
+    int unsigned q, c;
+    t = rand_range(low, high);
+    q = model.quantity[slot][side][t];
+    c = model.count[slot][side][t];
+    stream_number++;
+    if (c == 0)
+      return make_event(0, side, slot, price_of(slot, t), rand_range(1, 900), rand_range(1, 3), stream_number);
+    return make_event(3, side, slot, price_of(slot, t), -int'(q), -int'(c), stream_number);
+  endfunction
+
+  task automatic settle();
+    wait_until_edge(next_at + LATENCY + 4);
+    wait_quiet();
+  endtask
+
+  // CLEAR RACE
+  int race_slot = 5;
+  int race_mode = 0;
+  bit race_stop = 1'b0;
+  int race_captures [$];
+  int race_clear_edges [$];
+
+  task automatic race_traffic(int others [$]);
+    int at, turn;
+    at = edge_no + 3;
+    turn = 0;
+    while (!race_stop) begin
+      wait_until_edge(at - 2);
+      if (race_mode == 2) begin
+        send_at(at, realistic_event(others[turn % others.size()], rand_range(0, 1), 100, 140, 0));
+        turn++;
+      end
+      else if (race_mode == 3 && chance(50))
+        send_at(at, realistic_event(others[rand_range(0, others.size() - 1)], rand_range(0, 1), 100, 140, 0));
+      else begin
+        send_at(at, toggle_event(race_slot, rand_range(0, 1), 100, 140));
+        race_captures.push_back(at);
+      end
+      at += 3;
+    end
+    wait_until_edge(at);
+  endtask
+
+  task automatic test_clear_race();
+    int slots [$] = '{5, 6, 7, 8};
+    int others [$] = '{6, 7, 8};
+    bit covered [10];
+    int iteration, pending_total;
+    bit all_covered;
+    load_bases(slots, bases);
+    foreach (covered[i])
+      covered[i] = 1'b0;
+    iteration = 0;
+    all_covered = 1'b0;
+    while (iteration < 24 && (iteration < 8 || !all_covered)) begin
+      race_mode = 0;
+      race_stop = 1'b0;
+      race_captures.delete();
+      race_clear_edges.delete();
+      fork
+        race_traffic(others);
+        begin
+          wait_ticks(rand_range(90, 150));
+          case (iteration % 4)
+            0: ctl_write(ADDR_CLEAR, 32'(race_slot));
+            1: ctl_write(ADDR_BASE + 16'(race_slot), bases[race_slot] + 32'(rand_range(-6, 6)));
+            2: begin
+              ctl_write(ADDR_CLEAR, 32'(race_slot));
+              ctl_write(ADDR_BASE + 16'(others[0]), bases[others[0]] + 32'(rand_range(-6, 6)));
+            end
+            default: begin
+              ctl_write(ADDR_BASE + 16'(race_slot), bases[race_slot] + 32'(rand_range(-6, 6)));
+              ctl_write(ADDR_CLEAR, 32'(race_slot));
+            end
+          endcase
+          race_mode = iteration % 2 == 0 ? 1 : 2;
+          while (current_clear != null || command_queue.size() > 0)
+            @(tick_done);
+          race_mode = 3;
+          wait_ticks(150);
+          race_stop = 1'b1;
+        end
+      join
+      wait_quiet();
+      foreach (race_clear_edges[i])
+        foreach (race_captures[j]) begin
+          int offset;
+          offset = race_clear_edges[i] - race_captures[j];
+          if (offset >= 1 && offset <= 9)
+            covered[offset] = 1'b1;
+        end
+      all_covered = 1'b1;
+      for (int i = 1; i <= 9; i++)
+        all_covered &= covered[i];
+      iteration++;
+    end
+    if (!all_covered)
+      fail("bench: no slot change was placed in each of the nine cycles before a clear");
+    $display("clear race: %0d clears, all nine cycles before the clear covered: %b", iteration, all_covered);
+    check_registers();
+  endtask
+
+  // RESETS
+  task automatic access_after_core_reset(int slot, logic [31:0] value);
+    logic [31:0] rdata;
+    bit done;
+    ctl_access(1'b1, ADDR_BASE + 16'(slot), value, rdata, done, 1'b1);
+    if (!init_done)
+      fail("base write after a core reset acknowledged before the initial clear ended");
+  endtask
+
+  task automatic base_probe(int slot);
+    wait_quiet();
+    ctl_check_read(ADDR_BASE + 16'(slot));
+    next_at = edge_no + 4;
+    send_level(0, 0, slot, rand_range(0, 20), 10, 1);
+    send_level(0, 1, slot, rand_range(0, 20), 10, 1);
+    settle();
+  endtask
+
+  task automatic test_resets();
+    int slots [$] = '{0, 1, 2, 3};
+    logic [31:0] rdata;
+    bit done;
+
+    // core reset alone, in traffic, with an event and a base write right after it
+    load_bases(slots, bases);
+    fork
+      random_traffic(400, slots, 3, 3, 4, 50, 90, 2);
+      begin
+        wait_ticks(700);
+        fork
+          core_reset(CORE_RESET_MIN, 1'b1);
+          begin
+            @(posedge rst_n);
+            access_after_core_reset(1, bases[1] + 32'd7);
+          end
+        join
+      end
+    join
+    wait_quiet();
+    base_probe(1);
+    check_registers();
+
+    // control reset alone, in the middle of a transfer, with an access right after it
+    load_bases(slots, bases);
+    fork
+      random_traffic(300, slots, 3, 3, 5, 50, 90, 2);
+      begin
+        wait_ticks(300);
+        fork
+          ctl_access(1'b0, ADDR_EVENTS_REG, 32'd0, rdata, done);
+          begin
+            repeat (3) @(negedge ctl_clk);
+            ctl_reset(CTL_RESET_MIN);
+            ctl_access(1'b0, ADDR_ID, 32'd0, rdata, done, 1'b1);
+          end
+        join
+      end
+    join
+    check_registers();
+
+    // both resets together after random traffic
+    fork
+      random_traffic(300, slots, 3, 3, 6, 50, 90, 3);
+      begin
+        wait_ticks(rand_range(400, 700));
+        fork
+          core_reset(CORE_RESET_MIN + 9);
+          ctl_reset(CTL_RESET_MIN + 1);
+        join
+        ctl_access(1'b1, ADDR_BASE + 16'd2, bases[2], rdata, done, 1'b1);
+      end
+    join
+    base_probe(2);
+    check_registers();
+
+    // control reset in each cycle of a base write
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_quiet();
+      fork
+        ctl_access(1'b1, ADDR_BASE + 16'd3, bases[3] + 32'(offset), rdata, done);
+        begin
+          @(negedge ctl_clk);
+          repeat (offset) @(negedge ctl_clk);
+          ctl_reset(CTL_RESET_MIN);
+          ctl_access(1'b0, ADDR_ID, 32'd0, rdata, done, 1'b1);
+        end
+      join
+      base_probe(3);
+    end
+
+    // core reset in each cycle of a base write
+    for (int offset = 0; offset < 48; offset += 4) begin
+      wait_quiet();
+      fork
+        ctl_access(1'b1, ADDR_BASE + 16'd0, bases[0] - 32'(offset), rdata, done);
+        begin
+          wait_ticks(offset);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
+      base_probe(0);
+    end
+    check_registers();
+  endtask
+
+  // LINK
+  task automatic test_link();
+    int slots [$] = '{0, 1, 2, 3};
+    bit stop;
+    load_bases(slots, bases);
+    stop = 1'b0;
+    fork
+      begin
+        random_traffic(2500, slots, 3, 3, 4, 100, 125, 1);
+        stop = 1'b1;
+      end
+      begin
+        wait_ticks(300);
+        while (!stop) begin
+          action_t a;
+          a.kind = "K";
+          a.value = 0;
+          schedule_action(edge_no + 1, a);
+          wait_ticks(rand_range(1, 12));
+          a.value = 1;
+          schedule_action(edge_no + 1, a);
+          wait_ticks(rand_range(4, 50));
+        end
+      end
+      begin
+        repeat (5) begin
+          wait_ticks(1000);
+          ctl_check_read(16'h0012);
+          ctl_check_read(ADDR_ERRORS);
+        end
+      end
+    join
+    check_registers();
+    ctl_write(ADDR_ERRORS, 32'h10);
+    wait_ticks(30);
+    check_registers();
+    $display("link: records split sent/dropped %0d, dropped/sent %0d", split_sent_dropped, split_dropped_sent);
+    if (split_sent_dropped == 0 || split_dropped_sent == 0)
+      fail("bench: link_up never changed between the two records of one event in both directions");
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    int slots [$] = '{0, 1, 2, 3, 4, 5};
+    logic [95:0] ev;
+    action_t a;
+    int t;
+
+    load_bases(slots, bases);
+    next_at = edge_no + 4;
+
+    // a deep bid book on slot 0 and an ask book on slot 1
+    for (int i = 0; i < 15; i++)
+      send_level(0, 0, 0, 100 + i, 100 + i, 1 + i % 3);
+    for (int i = 0; i < 12; i++)
+      send_level(0, 1, 1, 20 + 2 * i, 50 + i, 2);
+
+    // event parity, one bit at a time
+    for (int i = 0; i < 6; i++) begin
+      stream_number++;
+      ev = make_event(0, 0, 0, price_of(0, 120), 10, 1, stream_number);
+      ev[i < 4 ? i : 40 + i] ^= 1'b1;
+      send(ev);
+    end
+
+    // base not loaded
+    send(make_event(0, 0, 6, 1000, 10, 1, 901));
+    send(make_event(3, 1, 7, 1000, -10, -1, 902));
+
+    // window below, above and at both ends, and prices that wrap
+    send_level(0, 0, 0, -1, 10, 1);
+    send_level(0, 0, 0, TICKS, 10, 1);
+    send_level(0, 1, 1, TICKS - 1, 10, 1);
+    send_level(0, 1, 1, 0, 10, 1);
+    send(make_event(0, 0, 0, 32'h8000_0000, 10, 1, 903));
+    send(make_event(0, 0, 1, 32'h7FFF_FFFF, 10, 1, 904));
+    send_level(0, 0, 0, 255, 10, 1);
+
+    // empty level with a count delta of zero and below
+    send_level(1, 0, 0, 80, 5, 0);
+    send_level(3, 0, 0, 81, -5, -1);
+    send_level(2, 1, 1, 3, 0, 0);
+
+    // underflow and overflow of quantity and count
+    send_level(2, 0, 0, 110, -200, 0);
+    send_level(3, 0, 0, 111, -1, -4);
+    send_level(0, 0, 2, 30, (1 << 26) - 10, 1);
+    send_level(1, 0, 2, 30, 20, 0);
+    send_level(0, 0, 2, 31, 5, 4095);
+    send_level(0, 0, 2, 31, 5, 1);
+    send_level(0, 1, 2, 40, (1 << 26) - 1, 1);
+    send_level(1, 1, 2, 40, 1, 0);
+
+    // leftover quantity on a removal, then a fresh insert at that level
+    send_level(0, 0, 3, 60, 50, 1);
+    send_level(3, 0, 3, 60, -40, -1);
+    send_level(0, 0, 3, 60, 100, 1);
+
+    // spacing drops at spacings 1 and 2
+    settle();
+    next_at = edge_no + 4;
+    send_level(0, 1, 3, 10, 5, 1, 1);
+    send_level(0, 1, 3, 11, 5, 1, 1);
+    send_level(0, 1, 3, 12, 5, 1, 1);
+    send_level(0, 1, 3, 13, 5, 1, 2);
+    send_level(0, 1, 3, 14, 5, 1, 3);
+    send_level(0, 1, 3, 15, 5, 1, 2);
+    send_level(0, 1, 3, 16, 5, 1, 3);
+
+    // level parity through the level store fault
+    settle();
+    a.kind = "F";
+    a.addr = {5'd4, 1'b0, 5'(200 >> 4)};
+    a.mask = 48'h1;
+    schedule_action(edge_no + 1, a);
+    next_at = edge_no + 6;
+    send_level(0, 0, 4, 200, 300, 2);
+    send_level(1, 0, 4, 200, 5, 0);
+    send_level(3, 0, 4, 200, -300, -2);
+    send_level(0, 0, 4, 210, 40, 1);
+    send_level(0, 0, 4, 190, 40, 1);
+
+    // moved level with bad parity: the eleventh level of the slot 5 bids
+    for (int i = 0; i < 12; i++)
+      if (300 + i != 301)
+        send_level(0, 0, 5, 300 + i, 10 + i, 1);
+    settle();
+    schedule_action(edge_no + 1, '{kind: "F", value: 0, addr: {5'd5, 1'b0, 5'(301 >> 4)}, mask: 48'h4, match: 0});
+    next_at = edge_no + 6;
+    send_level(0, 0, 5, 301, 77, 1);
+    send_level(3, 0, 5, 311, -21, -1);
+    send_level(3, 0, 5, 310, -20, -1);
+    send_level(0, 0, 5, 320, 5, 1);
+
+    // report sequence word with bad parity
+    settle();
+    schedule_action(edge_no + 1, '{kind: "G", value: 0, addr: 0, mask: 48'h1, match: model.report_number[4] + 1});
+    next_at = edge_no + 6;
+    send_level(1, 0, 4, 210, 5, 0);
+    send_level(1, 0, 4, 210, 5, 0);
+    send_level(1, 0, 4, 190, 5, 0);
+
+    // base parity through the small store fault on a base write
+    settle();
+    schedule_action(edge_no + 1, '{kind: "G", value: 0, addr: 0, mask: 48'h1, match: 32'h00AB_CDE0});
+    wait_ticks(2);
+    ctl_write(ADDR_BASE + 16'd3, 32'h00AB_CDE0);
+    wait_quiet();
+    next_at = edge_no + 4;
+    send(make_event(0, 0, 3, 32'h00AB_CDE0 + 5, 10, 1, 905));
+    send(make_event(0, 1, 3, 32'h00AB_CDE0 + 6, 10, 1, 906));
+    settle();
+    ctl_write(ADDR_BASE + 16'd3, 32'h00AB_CDF0);
+    wait_quiet();
+    next_at = edge_no + 4;
+    send(make_event(0, 0, 3, 32'h00AB_CDF0 + 5, 10, 1, 907));
+
+    // events against a running clear, other slots applied
+    settle();
+    fork
+      ctl_write(ADDR_CLEAR, 32'd2);
+      begin
+        next_at = edge_no + 4;
+        for (int i = 0; i < 40; i++)
+          if (i % 3 == 2)
+            send_level(0, 1, 0, 30 + i, 5, 1);
+          else
+            send_level(0, i % 2, 2, 50 + i, 5, 1);
+      end
+    join
+    settle();
+    check_registers();
+
+    // every ERRORS bit cleared on its own, and COUNTER_RESET
+    for (int b = 0; b < 5; b++) begin
+      ctl_write(ADDR_ERRORS, 32'(1 << b));
+      wait_ticks(SLACK + 24);
+      ctl_check_read(ADDR_ERRORS);
+      ctl_check_read(ADDR_STATUS);
+    end
+    ctl_write(ADDR_COUNTER_RESET, 32'd1);
+    check_registers();
+
+    // unmapped addresses read 0, writes to read-only registers have no effect
+    ctl_check_read(16'h0005);
+    ctl_check_read(16'h0017);
+    ctl_check_read(16'h0120);
+    ctl_check_read(16'hFFFF);
+    ctl_write(ADDR_ID, 32'h1234_5678);
+    ctl_write(ADDR_COUNTERS, 32'd99);
+    ctl_write(16'h0040, 32'd1);
+    check_registers();
+
+    // back-to-back transfers with ctl_req held high
+    begin
+      logic [31:0] rdata;
+      bit done;
+      ctl_access(1'b0, ADDR_ID, 32'd0, rdata, done, 1'b0, 1'b1);
+      ctl_access(1'b0, ADDR_COUNTERS, 32'd0, rdata, done, 1'b1, 1'b1);
+      ctl_access(1'b0, ADDR_STATUS, 32'd0, rdata, done, 1'b1);
+    end
+
+    // COUNTER_RESET and an ERRORS write while counters and flags move
+    fork
+      random_traffic(300, '{0, 1}, 3, 1, 4, 100, 130, 10);
+      begin
+        wait_ticks(500);
+        ctl_write(ADDR_COUNTER_RESET, 32'd0);
+      end
+    join
+    check_registers();
+  endtask
+
+  // SCAN
+  task automatic test_scan();
+    int slots [$] = '{0, 1};
+    load_bases(slots, bases);
+    fork
+      random_traffic(200, slots, 3, 3, 4, 100, 130, 2);
+      begin
+        wait_ticks(300);
+        @(negedge clk);
+        scan_dirty = 1'b1;
+        ctl_check_on = 1'b0;
+        scan_en = 1'b1;
+        repeat (200) begin
+          @(negedge clk);
+          scan_in = 16'(rand32());
+        end
+        scan_en = 1'b0;
+        scan_in = '0;
+      end
+    join
+    wait_ticks(20);
+    fork
+      core_reset(CORE_RESET_MIN);
+      ctl_reset(CTL_RESET_MIN);
+    join
+    ctl_check_on = 1'b1;
+    wait_init();
+    load_bases(slots, bases);
+    random_traffic(400, slots, 3, 3, 4, 100, 130, 2);
+    check_registers();
+  endtask
+
+  // CASES
+  task automatic test_cases(string names [$]);
+    foreach (names[i])
+      play_case(names[i]);
+  endtask
+
   task automatic main();
     pick_bases();
     power_on();
     case (test_name)
-      "workload": test_workload();
-      "random":   test_random();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "cases_a":    test_cases('{"r1_row_images", "issue_three_inserts", "r3_clear_published", "r5_moved_parity",
+                                 "r6_leftover", "r8_late_change"});
+      "cases_b":    test_cases('{"errors", "depth_sweep", "link_toggle", "random_few_rows"});
+      "random":     test_random();
+      "clear_race": test_clear_race();
+      "resets":     test_resets();
+      "link":       test_link();
+      "errors":     test_errors();
+      "workload":   test_workload();
+      "scan":       test_scan();
+      default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
     wait_ticks(SLACK + 4);
@@ -1456,23 +1982,21 @@ module lappet_mbp_tb;
   initial begin
     prng_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
     void'(rand32());
-    fork
-      begin
-        main();
-        $display("records checked %0d, clear records %0d, outcomes %p, causes %p", records_checked,
-                 clear_records_checked, outcome_count, cause_count);
-        if (errors_seen == 0)
-          $display("BENCH PASS");
-        else
-          $display("BENCH FAIL %s", first_error);
-        $finish;
-      end
-      begin
-        #2_000_000;
-        $display("BENCH FAIL watchdog: test %s did not finish", test_name);
-        $finish;
-      end
-    join_any
+    main();
+    $display("records checked %0d, clear records %0d, outcomes %p, causes %p", records_checked,
+             clear_records_checked, outcome_count, cause_count);
+    if (errors_seen == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #2_000_000;
+    $display("BENCH FAIL watchdog: test %s did not finish", test_name);
+    $finish;
   end
 
 endmodule

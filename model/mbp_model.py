@@ -220,10 +220,11 @@ class MbpModel:
         return value
 
     def _fate(self, launch):
-        # The PHY drops a record that the core launched in the cycle after link_up fell
+        # The PHY judges a record by its own link_up at the capture edge, so the two
+        # records launched at the edge where link_up falls and the next are sent but lost.
         if not self.link_sampled(launch - 1):
             return DROPPED
-        if not self.link_sampled(launch):
+        if not self.link_sampled(launch + 1):
             return PHY_DROPPED
         return SEEN
 

@@ -284,8 +284,9 @@ When the word of the level that was eleventh fails parity, the removal still
 applies, and an error record with cause 10 (MOVED_PARITY) and that level's
 price takes the place of the new at 10.
 
-A receiver that applies the records in order therefore holds exactly the top
-ten levels of each book.
+A receiver that applies the records in order therefore holds the top ten
+levels of each book, as long as no record was dropped and no MOVED_PARITY error
+occurred.
 
 Records
 -------
@@ -359,8 +360,10 @@ sampled high at edge n - 1. Otherwise ``tx_valid`` stays low in that cycle,
 the record is counted in RECORDS_DROPPED, and it is flagged in ERRORS. Each
 record of an event is judged on its own, so a change of ``link_up`` between
 the two records of one event can send one and drop the other. Note that the PHY
-itself drops a record that it captures while its link is down, which can
-happen to the one record launched in the cycle after ``link_up`` falls.
+itself drops a record that it captures while its link is down. When
+``link_up`` falls after edge k, the records launched at edges k and k + 1 are
+captured by the PHY with its link down, and are lost there, although the block
+counts them as sent.
 ``st_link_up`` is ``link_up`` sampled at each edge and registered once more.
 
 Clears
@@ -387,8 +390,9 @@ clear record is dropped like any other.
 Only one clear runs at a time. A command that starts a clear while another
 runs waits, unacknowledged, until the running clear ends, and takes effect at
 e + 2 at the earliest, so ``st_clear_busy`` is low for at least one cycle
-between two clears. A clear of one slot ends within 400 cycles when no event
-uses the level store in that time. Events of other slots delay it by at most
+between two clears. A clear of one slot ends within 400 cycles, and a clear of
+all slots within 2,600 cycles, when no event uses the level store in that
+time. Events of other slots delay it by at most
 the cycles in which they use the banks.
 
 Resets
@@ -536,8 +540,8 @@ them and to read-only registers are acknowledged and have no effect.
      - BASE[s]
      - R, W
      - Window base of slot s (s = 0 to 31). A write loads the base, marks it
-       loaded and clears slot s. A read returns the stored base, or 0 when
-       not loaded
+       loaded and clears slot s. A read returns the stored base as read, or 0
+       when not loaded
 
 Counters are 32 bits and wrap. They count clear records too, where they apply.
 

@@ -10,24 +10,27 @@ module rank_prefix #(
   output logic [GROUPS:0][3:0]   ahead          // levels in the groups before g, saturated at 15
 );
 
-  function automatic logic [3:0] add_saturated(input logic [3:0] left, input logic [3:0] right);
+  // A sum is kept as four low bits and a flag for 16 or more, so no level of the prefix spends
+  // time on clamping. Only the thresholds 8 to 13 are ever compared.
+  function automatic logic [4:0] add_flagged(input logic [4:0] left, input logic [4:0] right);
     logic [4:0] total;
-    total = {1'b0, left} + {1'b0, right};
-    return total[4] ? 4'd15 : total[3:0];
+    total = {1'b0, left[3:0]} + {1'b0, right[3:0]};
+    return {left[4] | right[4] | total[4], total[3:0]};
   endfunction
 
-  logic [4:0][GROUPS-1:0][3:0] sum;
-  logic [GROUPS:0][3:0]        raw;
+  logic [4:0][GROUPS-1:0][4:0] sum;
+  logic [GROUPS:0][4:0]        raw;
+  logic [GROUPS:0][3:0]        clamped;
   logic [GROUPS:0]             raise;
   logic [GROUPS:0]             lower;
   logic [3:0][GROUPS:0]        below;
 
   // INCLUSIVE SUMS, FOUR LEVELS OF SPAN 1, 2, 4, 8
   for (genvar g = 0; g < GROUPS; g++) begin : g_sum
-    assign sum[0][g] = (count[g][5:4] != 2'd0) ? 4'd15 : count[g][3:0];
+    assign sum[0][g] = {count[g][5] | count[g][4], count[g][3:0]};
     for (genvar level = 0; level < 4; level++) begin : g_level
       if (g >= (1 << level)) begin : g_add
-        assign sum[level + 1][g] = add_saturated(sum[level][g], sum[level][g - (1 << level)]);
+        assign sum[level + 1][g] = add_flagged(sum[level][g], sum[level][g - (1 << level)]);
       end else begin : g_pass
         assign sum[level + 1][g] = sum[level][g];
       end
@@ -39,24 +42,25 @@ module rank_prefix #(
   // thresholds are moved instead of the sums to keep the adjustment off the prefix path.
   always_comb begin
     for (int g = 0; g <= GROUPS; g++) begin
-      raw[g] = (g == 0) ? 4'd0 : sum[4][g - 1];
+      raw[g] = (g == 0) ? 5'd0 : sum[4][g - 1];
+      clamped[g] = raw[g][4] ? 4'd15 : raw[g][3:0];
       raise[g] = early && early_set && (int'(early_group) < g);
       lower[g] = early && !early_set && (int'(early_group) < g);
       for (int k = 0; k < 4; k++) begin
         if (raise[g]) begin
-          below[k][g] = raw[g] < 4'(8 + k);
+          below[k][g] = !raw[g][4] && raw[g][3:0] < 4'(8 + k);
         end else if (lower[g]) begin
-          below[k][g] = raw[g] < 4'(10 + k);
+          below[k][g] = !raw[g][4] && raw[g][3:0] < 4'(10 + k);
         end else begin
-          below[k][g] = raw[g] < 4'(9 + k);
+          below[k][g] = !raw[g][4] && raw[g][3:0] < 4'(9 + k);
         end
       end
       if (raise[g]) begin
-        ahead[g] = add_saturated(raw[g], 4'd1);
+        ahead[g] = (clamped[g] == 4'd15) ? 4'd15 : clamped[g] + 4'd1;
       end else if (lower[g]) begin
-        ahead[g] = raw[g] - 4'd1;
+        ahead[g] = clamped[g] - 4'd1;
       end else begin
-        ahead[g] = raw[g];
+        ahead[g] = clamped[g];
       end
     end
   end

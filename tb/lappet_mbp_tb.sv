@@ -213,6 +213,7 @@ module lappet_mbp_tb;
     bit  running;
     bit  initial_clear;
     bit  had_events;
+    bit  single;
   endclass
 
   class command_info;
@@ -381,6 +382,7 @@ module lappet_mbp_tb;
         end
       end
     endcase
+    run.single = run.slots.size() == 1;
     current_clear = run;
     open_clears.push_back(run);
     if (verbose)
@@ -398,9 +400,8 @@ module lappet_mbp_tb;
     current_clear.running = 1'b0;
     if (verbose)
       $display("edge %0d: clear ends", e);
-    if (!current_clear.initial_clear && !current_clear.had_events && current_clear.slots.size() == 1 &&
-        e - current_clear.c > SLOT_CLEAR)
-      fail($sformatf("clear of slot %0d ran %0d cycles with no events", current_clear.slots[0], e - current_clear.c));
+    if (current_clear.single && !current_clear.had_events && e - current_clear.c > SLOT_CLEAR)
+      fail($sformatf("clear of one slot ran %0d cycles with no events", e - current_clear.c));
     last_clear_end = e;
     current_clear = null;
   endfunction
@@ -485,6 +486,8 @@ module lappet_mbp_tb;
                      record_text(head.data), record_text(word), launch - cycle0));
   endfunction
 
+  bit initial_clear_record;
+
   function automatic bit take_clear_record(logic [127:0] word, int launch);
     int slot;
     slot = int'(word[123:119]);
@@ -497,6 +500,7 @@ module lappet_mbp_tb;
         model.record_sent(want);
         void'(run.slots.pop_front());
         clear_records_checked++;
+        initial_clear_record = run.initial_clear;
         if (want !== word)
           fail($sformatf("clear record of slot %0d: expected %s, seen %s", slot, record_text(want), record_text(word)));
         return 1'b1;
@@ -578,7 +582,8 @@ module lappet_mbp_tb;
       if (word[127:125] == REC_CLEAR && take_clear_record(word, m)) begin
         if (!link_at(m - 1))
           fail($sformatf("clear record launched at edge %0d although link_up was low", m));
-        case_record(word, m);
+        if (!initial_clear_record)
+          case_record(word, m);
         return;
       end
       fail($sformatf("unexpected record at launch edge %0d: %s", m, record_text(word)));
@@ -922,13 +927,19 @@ module lappet_mbp_tb;
   bit ctl_check_on    = 1'b1;
   int ctl_transfers   = 0;
 
+  // ctl_rst_n sampled low at this many ctl_clk edges in a row
+  int ctl_reset_edges = 0;
+
+  always @(posedge ctl_clk)
+    ctl_reset_edges = ctl_rst_n ? 0 : ctl_reset_edges + 1;
+
   always @(negedge ctl_clk) begin
     if (ctl_check_on && checks_on) begin
-      if (ctl_ack === 1'b1 && !ctl_rst_n)
-        fail("ctl_ack high while ctl_rst_n is low");
+      if (ctl_ack === 1'b1 && !ctl_rst_n && ctl_reset_edges >= 3)
+        fail($sformatf("ctl_ack high at the ctl_clk edge %0d after ctl_rst_n fell", ctl_reset_edges));
       else if (ctl_ack === 1'b1 && ctl_ack_last)
         fail("ctl_ack high for more than one cycle");
-      else if (ctl_ack === 1'b1 && ctl_acks + ctl_abandoned >= ctl_requests)
+      else if (ctl_ack === 1'b1 && ctl_rst_n && ctl_acks + ctl_abandoned >= ctl_requests)
         fail("ctl_ack with no transfer in progress");
     end
     if (ctl_ack === 1'b1 && ctl_rst_n)

@@ -6,7 +6,7 @@ module rank_prefix #(
   input  logic                   early,         // one change arrived after the row was read
   input  logic                   early_set,
   input  logic [3:0]             early_group,
-  output logic [3:0][GROUPS-1:0] hot,           // hot[k][g]: group g holds level 9 + k
+  output logic [3:0][GROUPS-1:0] hot,           // group g holds level 9 + k in hot[k][g]
   output logic [GROUPS:0][3:0]   ahead          // levels in the groups before g, saturated at 15
 );
 

@@ -1,4 +1,4 @@
-// Occupancy bitmap of every book and the rank stages that give each event its depth and the tenth and eleventh levels.
+// Occupancy bitmap and the four rank stages that place every event in its book.
 module rank_unit #(
   parameter int TICKS = 512
 ) (
@@ -26,8 +26,8 @@ module rank_unit #(
   localparam int GROUPS = TICKS / 32;
   localparam int UPPER = TICKS - 256;            // ticks held by the upper macro
 
-  // Rank position 0 is the best level: the top tick of a bid book, the bottom tick of an ask book.
-  // The mapping is its own inverse.
+  // Rank position 0 is the best level, which is the top tick of a bid book and the bottom tick of
+  // an ask book. The mapping is its own inverse.
   function automatic logic [8:0] rank_position(input logic [8:0] tick, input logic side);
     return side ? tick : 9'(TICKS - 1) - tick;
   endfunction
@@ -108,7 +108,7 @@ module rank_unit #(
   logic              late_set;
   logic [TICKS-1:0]  row;
 
-  // Image at E5: the event's half of the row, un-reversed, with a change registered at E3 or E4
+  // Image loaded at E5 from the event's half of the row, with a change registered at E3 or E4
   always_comb begin
     logic       apply;
     logic [8:0] change_tick;
@@ -344,7 +344,7 @@ module rank_unit #(
 
   assign own_position = rank_position(e2_tick, side[2]);
 
-  // Own group word, with the E2 change patched in, masked to the levels better than the tick
+  // Own group word with the E2 change, masked to the levels ahead of the tick
   always_comb begin
     own_word = '0;
     for (int g = 0; g < GROUPS; g++) begin
@@ -488,8 +488,8 @@ module rank_unit #(
   logic [8:0] late_position;
   logic       late_insert;
   logic [2:0] exists;
-  logic [2:0] worse;
-  logic [2:1] reaches;
+  logic [2:0] behind;
+  logic [2:1] reaches;                           // the removed level is candidate k or ahead of it
   logic       ahead_of_own;
   logic [4:0] corrected_depth;
   logic [4:0] corrected_total;
@@ -501,11 +501,11 @@ module rank_unit #(
   assign late_insert = late_valid ? late_set : e8_set;
   assign ahead_of_own = late_position < position[5];
 
-  // A candidate that does not exist counts as worse than any position
+  // A missing candidate counts as behind any change
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       exists[k] = total >= 4'(9 + k);
-      worse[k] = !exists[k] || late_position < candidate[k];
+      behind[k] = !exists[k] || late_position < candidate[k];
     end
     for (int k = 1; k < 3; k++) begin
       reaches[k] = late_position <= candidate[k];
@@ -522,8 +522,8 @@ module rank_unit #(
       if (ahead_of_own) begin
         corrected_depth = corrected_depth + 5'd1;
       end
-      tenth = worse[0] ? candidate[0] : worse[1] ? late_position : candidate[1];
-      eleventh = worse[1] ? candidate[1] : worse[2] ? late_position : candidate[2];
+      tenth = behind[0] ? candidate[0] : behind[1] ? late_position : candidate[1];
+      eleventh = behind[1] ? candidate[1] : behind[2] ? late_position : candidate[2];
     end else if (late_apply) begin
       corrected_total = corrected_total - 5'd1;
       if (ahead_of_own) begin

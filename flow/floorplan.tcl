@@ -23,16 +23,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # OUTLINE
-# Cells and macros fill 53% of a 2:1 core. The height is a whole number of 2.16 um (eight rows, 45 M4 tracks),
-# and the PHY's west edge lands on the M7 track grid, so its pins and supply straps sit on tracks.
+# Cells and macros fill 53% of the core, and the die is a 2:1 rectangle. The height is a whole number of 2.16 um
+# (eight rows, 45 M4 tracks), and the PHY's west edge lands on the M7 track grid, so its pins and supply straps
+# sit on tracks. The core is inset by four rows on the west, south and north, so the outer rails and their vias
+# lie inside the die. It reaches the east edge, where the PHY abuts the die.
 set utilization 0.53
 set phy_width 45.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {4.32 * round(sqrt($core_area / 2.0) / 4.32)}]
-set width [expr {$phy_width + 0.064 * round((2.0 * $height - $phy_width) / 0.064)}]
-# The core is inset by four rows on the west, south and north, so the outer rails and their vias lie inside the die.
-# It reaches the east edge, where the PHY abuts the die.
 set inset 1.08
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {(-3.0 * $inset + sqrt(9.0 * $inset * $inset + 8.0 * $core_area)) / 4.0}]
+set height [expr {2.16 * round(($core_height + 2.0 * $inset) / 2.16)}]
+set width [expr {$phy_width + 0.064 * round((2.0 * $height - $phy_width) / 0.064)}]
 set core_right [expr {$inset + 0.054 * floor(($width - $inset) / 0.054)}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $inset $inset $core_right [expr {$height - $inset}]] -site asap7sc7p5t

@@ -1,0 +1,44 @@
+set database [lindex $argv 0]
+set folder [lindex $argv 1]
+set kind [lindex $argv 2]
+read_db $database
+set block [ord::get_db_block]
+
+proc first_of {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+}
+
+switch $kind {
+    orientation {
+        # A level-store bank turned away from its pair
+        set bank [first_of fakeram7_2048x39]
+        $bank setPlacementStatus PLACED
+        $bank setOrient R0
+    }
+    pin_side {
+        # An event input moved to the north edge
+        set bpin [lindex [[$block findBTerm "ev_data\[0\]"] getBPins] 0]
+        set die [$block getDieArea]
+        set box [$bpin getBBox]
+        $bpin destroy
+        set bpin [odb::dbBPin_create [$block findBTerm "ev_data\[0\]"]]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M5] 100000 [expr {[$die yMax] - 192}] 100024 [$die yMax]
+        $bpin setPlacementStatus PLACED
+    }
+    keep_out {
+        # A cell moved next to the PHY's west face
+        set phy [first_of d2d_tx_phy]
+        set cell [first_of NAND2x1*]
+        $cell setLocation [expr {[[$phy getBBox] xMin] - 1000}] [expr {[[$phy getBBox] yMin] + 5400}]
+    }
+    chain {
+        # One scan flop taken off its chain
+        set flop [first_of SDFH*]
+        [$flop findITerm SI] disconnect
+    }
+}
+write_db $folder/$kind.odb

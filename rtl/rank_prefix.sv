@@ -40,21 +40,22 @@ module rank_prefix #(
   // EARLY CHANGE
   // The counts come from the row as read, so the change moves every later sum by one. The
   // thresholds are moved instead of the sums to keep the adjustment off the prefix path.
-  always_comb begin
-    for (int g = 0; g <= GROUPS; g++) begin
-      raw[g] = (g == 0) ? 5'd0 : sum[4][g - 1];
-      clamped[g] = raw[g][4] ? 4'd15 : raw[g][3:0];
-      raise[g] = early && early_set && (int'(early_group) < g);
-      lower[g] = early && !early_set && (int'(early_group) < g);
-      for (int k = 0; k < 4; k++) begin
-        if (raise[g]) begin
-          below[k][g] = !raw[g][4] && raw[g][3:0] < 4'(8 + k);
-        end else if (lower[g]) begin
-          below[k][g] = !raw[g][4] && raw[g][3:0] < 4'(10 + k);
-        end else begin
-          below[k][g] = !raw[g][4] && raw[g][3:0] < 4'(9 + k);
-        end
-      end
+  for (genvar g = 0; g <= GROUPS; g++) begin : g_threshold
+    if (g == 0) begin : g_first
+      assign raw[g] = 5'd0;
+    end else begin : g_later
+      assign raw[g] = sum[4][g - 1];
+    end
+
+    assign clamped[g] = raw[g][4] ? 4'd15 : raw[g][3:0];
+    assign raise[g] = early && early_set && (int'(early_group) < g);
+    assign lower[g] = early && !early_set && (int'(early_group) < g);
+
+    for (genvar k = 0; k < 4; k++) begin : g_level
+      assign below[k][g] = !raw[g][4] && raw[g][3:0] < (raise[g] ? 4'(8 + k) : lower[g] ? 4'(10 + k) : 4'(9 + k));
+    end
+
+    always_comb begin
       if (raise[g]) begin
         ahead[g] = (clamped[g] == 4'd15) ? 4'd15 : clamped[g] + 4'd1;
       end else if (lower[g]) begin
@@ -66,11 +67,9 @@ module rank_prefix #(
   end
 
   // GROUP OF EACH LEVEL
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        hot[k][g] = below[k][g] && !below[k][g + 1];
-      end
+  for (genvar k = 0; k < 4; k++) begin : g_hot
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign hot[k][g] = below[k][g] && !below[k][g + 1];
     end
   end
 

@@ -34,17 +34,24 @@ module rank_select #(
   logic [3:1]      reached;
   logic [3:0][2:0] bit_in_byte;
 
+  assign target = 4'(LEVEL - 1) - skipped;
+
   // BYTE AND BIT
   // Every byte looks for the level as if it held it, and the borrow of each subtraction tells
   // which byte does, so the byte choice is made last.
-  always_comb begin
-    target = 4'(LEVEL - 1) - skipped;
-    for (int b = 0; b < 4; b++) begin
+  for (genvar b = 0; b < 4; b++) begin : g_byte
+    if (b == 0) begin : g_first
+      assign remainder[b] = {1'b0, target};
+    end else begin : g_later
+      assign remainder[b] = {1'b0, target} - {1'b0, counts[b - 1]};
+    end
+
+    if (b > 0) begin : g_reached
+      assign reached[b] = !remainder[b][4];
+    end
+
+    always_comb begin
       logic [2:0] seen;
-      remainder[b] = {1'b0, target} - ((b == 0) ? 5'd0 : {1'b0, counts[b - 1]});
-      if (b > 0) begin
-        reached[b] = !remainder[b][4];
-      end
       seen = '0;
       bit_in_byte[b] = '0;
       for (int i = 0; i < 8; i++) begin

@@ -33,7 +33,7 @@ module rank_unit #(
   endfunction
 
   // STAGE RECORDS
-  logic       valid [1:4];
+  logic [4:1] valid;
   logic [4:0] slot [1:8];
   logic       side [1:8];
   logic [8:0] tick [3:8];
@@ -44,7 +44,7 @@ module rank_unit #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid <= '{default: 1'b0};
+      valid <= '0;
     end else begin
       valid[1] <= e0_read;
       for (int stage = 2; stage <= 4; stage++) begin

@@ -214,6 +214,7 @@ module lappet_mbp_tb;
     bit  initial_clear;
     bit  had_events;
     bit  single;
+    bit [SLOTS-1:0] cleared;  // the slots of the clear; slots[] shrinks as their records are seen
   endclass
 
   class command_info;
@@ -335,10 +336,7 @@ module lappet_mbp_tb;
 
   // COMMAND BOOKKEEPING
   function automatic bit covers(clear_run run, int slot);
-    foreach (run.slots[i])
-      if (run.slots[i] == slot)
-        return 1'b1;
-    return run.initial_clear;
+    return run.cleared[slot];
   endfunction
 
   function automatic void start_clear(int c);
@@ -383,6 +381,9 @@ module lappet_mbp_tb;
       end
     endcase
     run.single = run.slots.size() == 1;
+    run.cleared = '0;
+    foreach (run.slots[i])
+      run.cleared[run.slots[i]] = 1'b1;
     current_clear = run;
     open_clears.push_back(run);
     if (verbose)
@@ -448,6 +449,7 @@ module lappet_mbp_tb;
     run.e = NONE;
     run.running = 1'b1;
     run.initial_clear = 1'b1;
+    run.cleared = '1;
     current_clear = run;
     open_clears.push_back(run);
     scan_dirty = 1'b0;
@@ -1577,9 +1579,12 @@ module lappet_mbp_tb;
           wait_ticks(rand_range(90, 150));
           case (iteration % 4)
             0: ctl_write(ADDR_CLEAR, 32'(race_slot));
-            1: ctl_write(ADDR_BASE + 16'(race_slot), bases[race_slot] + 32'(rand_range(-6, 6)));
+            1: begin
+              ctl_write(ADDR_BASE + 16'(race_slot), bases[race_slot] + 32'(rand_range(-6, 6)));
+              ctl_write(ADDR_BASE + 16'(race_slot), bases[race_slot] + 32'(rand_range(-6, 6)));
+            end
             2: begin
-              ctl_write(ADDR_CLEAR, 32'(race_slot));
+              ctl_write(ADDR_CLEAR, iteration % 8 == 6 ? 32'h100 : 32'(race_slot));
               ctl_write(ADDR_BASE + 16'(others[0]), bases[others[0]] + 32'(rand_range(-6, 6)));
             end
             default: begin
@@ -1705,7 +1710,7 @@ module lappet_mbp_tb;
     end
 
     // core reset in each cycle of a base write
-    for (int offset = 0; offset < 48; offset += 4) begin
+    for (int offset = 0; offset < 48; offset += 2) begin
       wait_quiet();
       fork
         ctl_access(1'b1, ADDR_BASE + 16'd0, bases[0] - 32'(offset), rdata, done);
@@ -1921,6 +1926,16 @@ module lappet_mbp_tb;
       ctl_access(1'b0, ADDR_STATUS, 32'd0, rdata, done, 1'b1);
     end
 
+    // every situation of this run must have been produced
+    for (int cause = EV_PARITY; cause <= OVERFLOW; cause++)
+      if (cause_count[cause] < 2)
+        fail($sformatf("bench: cause %0d produced %0d times", cause, cause_count[cause]));
+    if (model.moved_parity_records < 1 || model.cumulative[CNT_LEFTOVER] < 1 ||
+        model.cumulative[CNT_SEQUENCE_PARITY] < 1 || model.cumulative[CNT_SPACING_DROPS] < 3)
+      fail("bench: moved parity, leftover, sequence parity or spacing drop not produced");
+    if (lappet_sim_pkg::level_fault_armed || lappet_sim_pkg::small_fault_armed)
+      fail("bench: a fault stayed armed");
+
     // COUNTER_RESET and an ERRORS write while counters and flags move
     fork
       random_traffic(300, '{0, 1}, 3, 1, 4, 100, 130, 10);
@@ -1996,6 +2011,8 @@ module lappet_mbp_tb;
     main();
     $display("records checked %0d, clear records %0d, outcomes %p, causes %p", records_checked,
              clear_records_checked, outcome_count, cause_count);
+    $display("pushed tenth levels %0d, moved eleventh levels %0d, moved with bad parity %0d",
+             model.inserts_with_push, model.removals_with_move, model.moved_parity_records);
     if (errors_seen == 0)
       $display("BENCH PASS");
     else

@@ -121,6 +121,9 @@ package lappet_ref_pkg;
     int last_depth;
     int last_cause;
     int last_records;
+    int moved_parity_records;
+    int removals_with_move;
+    int inserts_with_push;
 
     function new();
       reset();
@@ -361,6 +364,7 @@ package lappet_ref_pkg;
             int tenth;
             tenth = tick_at_rank(slot, side, DEPTH);
             level_record(ev, REC_DELETE, DEPTH, base[slot] + 32'(tenth), 0, 0, records);
+            inserts_with_push++;
           end
           level_record(ev, REC_NEW, d, ev[87:56], int'(q_new), int'(c_new), records);
         end
@@ -382,10 +386,12 @@ package lappet_ref_pkg;
             if (level_bad[slot][side][eleventh]) begin
               error_record(ev, MOVED_PARITY, base[slot] + 32'(eleventh), records);
               records[0].last = 0;
+              moved_parity_records++;
             end
             else
               level_record(ev, REC_NEW, DEPTH, base[slot] + 32'(eleventh), quantity[slot][side][eleventh],
                            count[slot][side][eleventh], records);
+            removals_with_move++;
           end
         end
         quantity[slot][side][t] = 0;

@@ -53,11 +53,12 @@ module sweep
     SWEEP_START,    // start the bitmap and level store zeroing
     SWEEP_ZERO,     // wait for both and for the base store
     SWEEP_RECORD,   // one clear record per slot, in slot order
+    SWEEP_DRAIN,    // the last clear record reaches the PHY pins
     SWEEP_GAP       // st_clear_busy low for a cycle before the next clear
   } sweep_state_t;
 
   sweep_state_t state;
-  logic [2:0]   flight_count;
+  logic [2:0]   wait_count;
   logic         rank_waiting;
   logic         zero_waiting;
   logic         base_write_pending;
@@ -71,7 +72,8 @@ module sweep
   assign cmd_taken = (state == SWEEP_IDLE) & cmd_valid;
 
   // CLEAR STATE MACHINE
-  // Events captured up to two edges before the command edge are in flight until six edges after it
+  // Events captured up to two edges before the command edge are in flight until six edges after it.
+  // The clear ends only after its last record has been launched, so every record of the clear precedes its end.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SWEEP_START;
@@ -79,7 +81,7 @@ module sweep
       init_active <= 1'b1;
       clear_all <= 1'b1;
       clear_slot <= 5'd0;
-      flight_count <= 3'd0;
+      wait_count <= 3'd0;
       record_request <= 1'b0;
       record_slot <= 5'd0;
     end else begin
@@ -90,14 +92,14 @@ module sweep
             clear_busy <= 1'b1;
             clear_all <= cmd_kind == CMD_CLEAR_ALL;
             clear_slot <= cmd_slot;
-            flight_count <= 3'd6;
+            wait_count <= 3'd6;
           end
         end
         SWEEP_FLIGHT: begin
-          if (flight_count == 3'd0) begin
+          if (wait_count == 3'd0) begin
             state <= SWEEP_START;
           end else begin
-            flight_count <= flight_count - 3'd1;
+            wait_count <= wait_count - 3'd1;
           end
         end
         SWEEP_START: begin
@@ -115,11 +117,19 @@ module sweep
             if (clear_all & (record_slot != 5'd31)) begin
               record_slot <= record_slot + 5'd1;
             end else begin
-              state <= SWEEP_GAP;
+              state <= SWEEP_DRAIN;
               record_request <= 1'b0;
-              clear_busy <= 1'b0;
-              init_active <= 1'b0;
+              wait_count <= 3'd1;
             end
+          end
+        end
+        SWEEP_DRAIN: begin
+          if (wait_count == 3'd0) begin
+            state <= SWEEP_GAP;
+            clear_busy <= 1'b0;
+            init_active <= 1'b0;
+          end else begin
+            wait_count <= wait_count - 3'd1;
           end
         end
         default: begin

@@ -16,6 +16,7 @@ module lappet_mbp_tb;
   localparam int LATENCY         = 12;
   localparam int INITIAL_CLEAR   = 2400;
   localparam int SLOT_CLEAR      = 400;
+  localparam int ALL_CLEAR       = 2600;
   localparam int CORE_RESET_MIN  = 32;
   localparam int CTL_RESET_MIN   = 8;
   localparam int SLACK           = 16;  // counter and flag timing inside the pipeline
@@ -206,28 +207,28 @@ module lappet_mbp_tb;
   lappet_ref_model model = new();
 
   class clear_run;
-    int  command;
+    int  command = -1;
     int  slots [$];
-    int  c;
-    int  e;
-    bit  running;
-    bit  initial_clear;
-    bit  had_events;
+    int  c = 0;
+    int  e = 0;
+    bit  running = 1'b0;
+    bit  initial_clear = 1'b0;
+    bit  had_events = 1'b0;
     bit  single;
     bit [SLOTS-1:0] cleared;  // the slots of the clear; slots[] shrinks as their records are seen
   endclass
 
   class command_info;
-    int          kind;
-    int          slot;
-    logic [31:0] value;
-    bit          acked;
-    realtime     ack_time;
-    bit          applied;
-    realtime     applied_time;
-    bit          reissue;
-    bit          maybe;
-    int          maybe_until;
+    int          kind = 0;
+    int          slot = 0;
+    logic [31:0] value = '0;
+    bit          acked = 1'b0;
+    realtime     ack_time = 0.0;
+    bit          applied = 1'b0;
+    realtime     applied_time = 0.0;
+    bit          reissue = 1'b0;
+    bit          maybe = 1'b0;
+    int          maybe_until = 0;
   endclass
 
   typedef struct {
@@ -266,11 +267,11 @@ module lappet_mbp_tb;
   int optional_until   = NONE;
   bit scan_dirty       = 1'b0;
   bit checks_on        = 1'b0;
-  bit sequence_unsure [SLOTS];
+  bit sequence_unsure [SLOTS] = '{default: 1'b0};
   int phy_drops_seen   = 0;
   int phy_drops_due    = 0;
-  int counter_reset_low  [COUNTERS];
-  int counter_reset_high [COUNTERS];
+  int counter_reset_low  [COUNTERS] = '{default: 0};
+  int counter_reset_high [COUNTERS] = '{default: 0};
   int error_hold_until = 0;
   int ctl_reset_release_edge = NONE;
   int core_reset_from  = NONE;
@@ -287,8 +288,8 @@ module lappet_mbp_tb;
   int split_dropped_sent = 0;
   int records_checked  = 0;
   int clear_records_checked = 0;
-  int outcome_count [4];
-  int cause_count [11];
+  int outcome_count [4] = '{default: 0};
+  int cause_count [11] = '{default: 0};
 
   logic [31:0] bases [SLOTS];
 
@@ -403,6 +404,9 @@ module lappet_mbp_tb;
       $display("edge %0d: clear ends", e);
     if (current_clear.single && !current_clear.had_events && e - current_clear.c > SLOT_CLEAR)
       fail($sformatf("clear of one slot ran %0d cycles with no events", e - current_clear.c));
+    if (!current_clear.single && !current_clear.initial_clear && !current_clear.had_events &&
+        e - current_clear.c > ALL_CLEAR)
+      fail($sformatf("clear of all slots ran %0d cycles with no events", e - current_clear.c));
     last_clear_end = e;
     current_clear = null;
   endfunction
@@ -657,8 +661,7 @@ module lappet_mbp_tb;
     if (rc.addr >= ADDR_BASE && rc.addr < ADDR_BASE + SLOTS) begin
       int slot;
       slot = int'(rc.addr - ADDR_BASE);
-      if (command_queue.size() == 0 && current_clear == null && !model.base_bad[slot] &&
-          rc.value !== model.base_register(slot))
+      if (command_queue.size() == 0 && current_clear == null && rc.value !== model.base_register(slot))
         fail($sformatf("BASE[%0d] read %08h, model %08h", slot, rc.value, model.base_register(slot)));
       return;
     end
@@ -1876,6 +1879,7 @@ module lappet_mbp_tb;
     send(make_event(0, 0, 3, 32'h00AB_CDE0 + 5, 10, 1, 905));
     send(make_event(0, 1, 3, 32'h00AB_CDE0 + 6, 10, 1, 906));
     settle();
+    ctl_check_read(ADDR_BASE + 16'd3);
     ctl_write(ADDR_BASE + 16'd3, 32'h00AB_CDF0);
     wait_quiet();
     next_at = edge_no + 4;

@@ -126,6 +126,11 @@ package lappet_ref_pkg;
     int inserts_with_push;
 
     function new();
+      foreach (cumulative[i])
+        cumulative[i] = '0;
+      moved_parity_records = 0;
+      removals_with_move = 0;
+      inserts_with_push = 0;
       reset();
     endfunction
 

@@ -31,8 +31,8 @@ First round
      - A clear zeroes a half-row and a pending image written afterwards
        restores stale bits, so a later bid ranks behind phantom levels
      - high
-     - A clear drops its slot's pending images and writes only rows without
-       one
+     - A clear writes its zeros only while no image is pending, so the last
+       image of the slot always lands before them
      - run ``test=clear_race``
    * - R3
      - A base load clears a slot without telling the receiver, which then

@@ -165,19 +165,21 @@ therefore add no stage before E6.
 The bitmap macros have no write mask, so a write replaces a whole half-row.
 Each event carries the image of its own half-row from E2 to E8. Every
 same-half-row change registered from E2 to its own E8 is applied to that
-image, and its own change at E8. The image then enters the pending list, which
-keeps the newest image of each half-row and writes it to the macro in a cycle
-that no E1 read uses. An E1 read takes the pending image of its half-row when
-there is one.
+image, and its own change at E8. The image then becomes the pending write of its half-row, which goes to the
+macro in the first cycle that no E1 read uses. Events are at least three
+cycles apart and an image is written within two cycles, so at most one image
+is ever pending, and the pending list is one entry. An E1 read takes the
+pending image of its half-row when there is one.
 
 Clears
 ^^^^^^
 
 A clear marks its slot as clearing at edge c. It waits until every event of
-the slot captured before c has passed E8, drops the slot's pending bitmap
-images, and then writes empty words into the level store (each bank in the
-cycles that events leave it free) and into the slot's four half-rows (only
-rows without a pending image). It then sends one clear record for the slot.
+the slot captured before c has passed E8, and then writes empty words into the
+level store (each bank in the cycles that events leave it free) and into the
+slot's four half-rows. The bitmap zeros are written only while no image is
+pending, so the last image of the slot is always written before them and can
+never restore stale bits afterwards. It then sends one clear record for the slot.
 The clear record needs a report sequence, and the sequence store is busy at
 E8 and E10 of every event, so it is numbered from a holding register that
 follows every write of the slot's sequence while the clear record is placed.

@@ -267,13 +267,11 @@ module lappet_mbp_tb;
   int optional_until   = NONE;
   bit scan_dirty       = 1'b0;
   bit checks_on        = 1'b0;
-  bit sequence_unsure [SLOTS] = '{default: 1'b0};
   int phy_drops_seen   = 0;
   int phy_drops_due    = 0;
   int counter_reset_low  [COUNTERS] = '{default: 0};
   int counter_reset_high [COUNTERS] = '{default: 0};
   int error_hold_until = 0;
-  int ctl_reset_release_edge = NONE;
   int core_reset_from  = NONE;
   int core_reset_until = NONE;
 
@@ -439,8 +437,6 @@ module lappet_mbp_tb;
     release_edge = rel;
     model.reset();
     last_accept = NONE;
-    foreach (sequence_unsure[s])
-      sequence_unsure[s] = 1'b0;
     for (int i = 0; i < COUNTERS; i++) begin
       counter_reset_low[i] = rel;
       counter_reset_high[i] = rel;
@@ -461,11 +457,7 @@ module lappet_mbp_tb;
   endfunction
 
   // RECORD CHECKS
-  function automatic logic [31:0] next_sequence(int slot, bit last, logic [127:0] seen, bit have_seen);
-    if (sequence_unsure[slot] && have_seen) begin
-      model.report_number[slot] = seen[44:13];
-      sequence_unsure[slot] = 1'b0;
-    end
+  function automatic logic [31:0] next_sequence(int slot, bit last);
     return model.take_sequence(slot, last);
   endfunction
 
@@ -502,7 +494,7 @@ module lappet_mbp_tb;
       if (run.slots.size() > 0 && run.slots[0] == slot) begin
         logic [127:0] want;
         want = make_record(REC_CLEAR, 1'b0, 5'(slot), 4'd0, 32'd0, 26'd0, 12'd0,
-                           next_sequence(slot, 1'b1, word, 1'b1), 12'd0);
+                           next_sequence(slot, 1'b1), 12'd0);
         model.record_sent(want);
         void'(run.slots.pop_front());
         clear_records_checked++;
@@ -545,7 +537,7 @@ module lappet_mbp_tb;
       expected.delete(m);
       send = link_at(m - 1);
       keep = link_at(m + 1);
-      full = with_sequence(want.data, next_sequence(want.slot, want.last, word, have));
+      full = with_sequence(want.data, next_sequence(want.slot, want.last));
       if (want.first && !want.last) begin
         if (send && !link_at(m))
           split_sent_dropped++;
@@ -768,8 +760,10 @@ module lappet_mbp_tb;
       end
       if (checks_on && !scan_dirty && k >= 1)
         check_launch(k - 1, seen);
-      if (phy_drops_due > 0 && !scan_dirty && !in_reset)
-        phy_drop_leftover(k);
+      if (phy_drops_due > 0 && !scan_dirty && !in_reset) begin
+        fail($sformatf("PHY did not drop the record captured at edge %0d with its link down", k));
+        phy_drops_due = 0;
+      end
       else if (phy_drops_due < 0 && !scan_dirty && !in_reset && checks_on) begin
         if (!phy_drop_clear(k))
           fail($sformatf("PHY dropped a record at edge %0d that the core should not have sent", k));
@@ -839,11 +833,6 @@ module lappet_mbp_tb;
       end
     end
     return 1'b0;
-  endfunction
-
-  function automatic void phy_drop_leftover(int k);
-    fail($sformatf("PHY did not drop the record captured at edge %0d with its link down", k));
-    phy_drops_due = 0;
   endfunction
 
   function automatic void handle_event(int capture, int k);
@@ -930,7 +919,6 @@ module lappet_mbp_tb;
   int ctl_acks        = 0;
   int ctl_abandoned   = 0;
   bit ctl_check_on    = 1'b1;
-  int ctl_transfers   = 0;
 
   // ctl_rst_n sampled low at this many ctl_clk edges in a row
   int ctl_reset_edges = 0;
@@ -1023,7 +1011,6 @@ module lappet_mbp_tb;
     if (!hold_request)
       ctl_req = 1'b0;
     ctl_outstanding = 1'b0;
-    ctl_transfers++;
 
     if (id >= 0) begin
       command_info info = commands[id];
@@ -1116,7 +1103,6 @@ module lappet_mbp_tb;
     repeat (cycles) @(negedge ctl_clk);
     #1.0;
     ctl_rst_n = 1'b1;
-    ctl_reset_release_edge = edge_no;
   endtask
 
   task automatic wait_ticks(int n);

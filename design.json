@@ -64,6 +64,8 @@
       "+test=cases_a",
       "+test=cases_b",
       "+test=random +seed=1",
+      "+test=random +seed=8 +tick_low=236 +tick_high=276",
+      "+test=random +seed=9 +tick_low=470 +tick_high=511",
       "+test=clear_race +seed=2",
       "+test=resets +seed=3",
       "+test=link +seed=4",

@@ -1463,9 +1463,14 @@ module lappet_mbp_tb;
 
   task automatic test_random();
     int slots [$] = '{2, 3};
+    int tick_low, tick_high;
+    tick_low = 100;
+    tick_high = 140;
+    void'($value$plusargs("tick_low=%d", tick_low));
+    void'($value$plusargs("tick_high=%d", tick_high));
     load_bases(slots, bases);
     fork
-      random_traffic(3000, slots, 3, 3, 6, 100, 140, 4);
+      random_traffic(3000, slots, 3, 3, 6, tick_low, tick_high, 4);
       begin
         repeat (8) begin
           wait_ticks(rand_range(600, 1400));

@@ -94,104 +94,141 @@ module level_store
 
   assign read_word = bank_rdata[read_bank];
 
-  // E7 REGISTER
-  logic        e7_access;
-  logic        e7_moved;
-  logic [10:0] e7_addr;
-  logic [3:0]  e7_bank;
-  logic [38:0] e7_word;
-  logic [26:0] e7_quantity_delta;
-  logic [12:0] e7_count_delta;
-  logic        e7_delta_parity;
-  logic        e7_clock;
-
-  clock_gate u_e7_gate (
-    .clk       (clk),
-    .enable    (e6_access),
-    .scan_en   (scan_en),
-    .gated_clk (e7_clock)
-  );
+  // UPDATE, ONE COPY PER HALF ROW
+  // Each half of the row of banks has its own E7 register and adders, placed over it, so the write data reaches eight banks.
+  // A copy with no event drives a zero word, which is what the zeroing of a cleared slot writes in that half.
+  logic             e7_access;
+  logic             e7_moved;
+  logic [1:0]       half_access;
+  logic [1:0][10:0] half_addr;
+  logic [1:0][2:0]  half_bank;
+  logic [1:0][38:0] half_word;
+  logic [1:0]       half_error;
+  logic [1:0][3:0]  half_cause;
+  logic [1:0]       half_insert;
+  logic [1:0]       half_removal;
+  logic [1:0]       half_leftover;
+  logic [1:0][25:0] half_quantity;
+  logic [1:0][11:0] half_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      e7_access <= 1'b0;
       e7_moved <= 1'b0;
     end else begin
-      e7_access <= e6_access;
       e7_moved <= moved_read;
     end
   end
 
-  always_ff @(posedge e7_clock) begin
-    e7_addr <= e6_addr;
-    e7_bank <= e6_bank;
-    e7_word <= read_word;
-    e7_quantity_delta <= e6_quantity_delta;
-    e7_count_delta <= e6_count_delta;
-    e7_delta_parity <= ^{e6_quantity_delta[25:0], e6_count_delta[11:0]};
-  end
+  assign e7_access = |half_access;
 
-  // UPDATE
-  logic [25:0] old_quantity;
-  logic [11:0] old_count;
-  logic        old_parity;
-  logic [27:0] quantity_sum;
-  logic [13:0] count_sum;
-  logic [25:0] quantity_carries;
-  logic [11:0] count_carries;
-  logic        word_error;
-  logic        empty_error;
-  logic        underflow;
-  logic        overflow;
-  logic        late_error;
-  logic        insert;
-  logic        removal;
-  logic        new_parity;
-  logic [38:0] new_word;
-  logic [3:0]  late_cause;
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic        load;
+    logic        access;
+    logic        clock;
+    logic [10:0] addr;
+    logic [2:0]  bank;
+    logic [38:0] word;
+    logic [26:0] quantity_delta;
+    logic [12:0] count_delta;
+    logic [12:0] count_negated;
+    logic        delta_parity;
+    logic [25:0] old_quantity;
+    logic [11:0] old_count;
+    logic [27:0] quantity_sum;
+    logic [13:0] count_sum;
+    logic [25:0] quantity_carries;
+    logic [11:0] count_carries;
+    logic        word_error;
+    logic        empty_error;
+    logic        underflow;
+    logic        overflow;
+    logic        insert;
+    logic        removal;
+    logic        new_parity;
 
-  assign old_quantity = e7_word[25:0];
-  assign old_count = e7_word[37:26];
-  assign old_parity = e7_word[38];
+    assign load = e6_access & (e6_bank[3] == half[0]);
 
-  assign quantity_sum = {2'b00, old_quantity} + {e7_quantity_delta[26], e7_quantity_delta};
-  assign count_sum = {2'b00, old_count} + {e7_count_delta[12], e7_count_delta};
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (clock)
+    );
 
-  assign word_error = ^e7_word;
-  assign empty_error = (old_count == 12'd0) & (e7_count_delta[12] | (e7_count_delta == 13'd0));
-  assign underflow = quantity_sum[27] | count_sum[13];
-  assign overflow = quantity_sum[26] | count_sum[12];
-  assign late_error = word_error | empty_error | underflow | overflow;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        access <= 1'b0;
+      end else begin
+        access <= load;
+      end
+    end
 
-  assign insert = old_count == 12'd0;
-  assign removal = count_sum[11:0] == 12'd0;
+    always_ff @(posedge clock) begin
+      addr <= e6_addr;
+      bank <= e6_bank[2:0];
+      word <= read_word;
+      quantity_delta <= e6_quantity_delta;
+      count_delta <= e6_count_delta;
+      count_negated <= 13'd0 - e6_count_delta;
+      delta_parity <= ^{e6_quantity_delta[25:0], e6_count_delta[11:0]};
+    end
 
-  // Parity of the sum from the stored parity, the delta's parity and the carries, so no tree follows the adder's sum.
-  // This holds only for a stored word with good parity, which is the only word that is written back.
-  assign quantity_carries = quantity_sum[25:0] ^ old_quantity ^ e7_quantity_delta[25:0];
-  assign count_carries = count_sum[11:0] ^ old_count ^ e7_count_delta[11:0];
-  assign new_parity = old_parity ^ e7_delta_parity ^ (^quantity_carries) ^ (^count_carries);
+    assign old_quantity = word[25:0];
+    assign old_count = word[37:26];
 
-  // A removal writes an empty word
-  assign new_word = removal ? 39'd0 : {new_parity, count_sum[11:0], quantity_sum[25:0]};
+    assign quantity_sum = {2'b00, old_quantity} + {quantity_delta[26], quantity_delta};
+    assign count_sum = {2'b00, old_count} + {count_delta[12], count_delta};
 
-  always_comb begin
-    if (word_error) begin
-      late_cause = CAUSE_LEVEL_PARITY;
-    end else if (empty_error) begin
-      late_cause = CAUSE_EMPTY_LEVEL;
-    end else if (underflow) begin
-      late_cause = CAUSE_UNDERFLOW;
-    end else if (overflow) begin
-      late_cause = CAUSE_OVERFLOW;
-    end else begin
-      late_cause = 4'd0;
+    assign word_error = ^word;
+    assign empty_error = (old_count == 12'd0) & (count_delta[12] | (count_delta == 13'd0));
+    assign underflow = quantity_sum[27] | count_sum[13];
+    assign overflow = quantity_sum[26] | count_sum[12];
+
+    // For an event without error the count reaches zero exactly when the old count equals the negated delta.
+    // The comparison runs beside the adder, so the zero word does not wait for the count sum.
+    assign insert = old_count == 12'd0;
+    assign removal = {1'b0, old_count} == count_negated;
+
+    // Parity of the sum from the stored parity, the delta's parity and the carries.
+    // This holds only for a stored word with good parity, which is the only word that is written back.
+    assign quantity_carries = quantity_sum[25:0] ^ old_quantity ^ quantity_delta[25:0];
+    assign count_carries = count_sum[11:0] ^ old_count ^ count_delta[11:0];
+    assign new_parity = word[38] ^ delta_parity ^ (^quantity_carries) ^ (^count_carries);
+
+    assign half_access[half] = access;
+    assign half_addr[half] = addr;
+    assign half_bank[half] = bank;
+    assign half_word[half] = (access & ~removal) ? {new_parity, count_sum[11:0], quantity_sum[25:0]} : 39'd0;
+    assign half_error[half] = word_error | empty_error | underflow | overflow;
+    assign half_insert[half] = insert;
+    assign half_removal[half] = removal;
+    assign half_leftover[half] = removal & (quantity_sum[25:0] != 26'd0);
+    assign half_quantity[half] = quantity_sum[25:0];
+    assign half_count[half] = count_sum[11:0];
+
+    always_comb begin
+      if (word_error) begin
+        half_cause[half] = CAUSE_LEVEL_PARITY;
+      end else if (empty_error) begin
+        half_cause[half] = CAUSE_EMPTY_LEVEL;
+      end else if (underflow) begin
+        half_cause[half] = CAUSE_UNDERFLOW;
+      end else if (overflow) begin
+        half_cause[half] = CAUSE_OVERFLOW;
+      end else begin
+        half_cause[half] = 4'd0;
+      end
     end
   end
 
   // E8 REGISTER
+  logic upper;
+  logic applied;
   logic e8_clock;
   logic moved_clock;
+
+  assign upper = half_access[1];
+  assign applied = e7_access & ~half_error[upper];
 
   clock_gate u_e8_gate (
     .clk       (clk),
@@ -214,19 +251,19 @@ module level_store
       e8_applied <= 1'b0;
       cnt_leftover <= 1'b0;
     end else begin
-      e8_change <= e7_access & ~late_error & (insert | removal);
-      e8_set <= insert;
-      e8_applied <= e7_access & ~late_error;
-      cnt_leftover <= e7_access & ~late_error & removal & (quantity_sum[25:0] != 26'd0);
+      e8_change <= applied & (half_insert[upper] | half_removal[upper]);
+      e8_set <= half_insert[upper];
+      e8_applied <= applied;
+      cnt_leftover <= applied & half_leftover[upper];
     end
   end
 
   always_ff @(posedge e8_clock) begin
-    e8_insert <= insert;
-    e8_removal <= removal;
-    e8_cause <= late_cause;
-    e8_quantity <= quantity_sum[25:0];
-    e8_count <= count_sum[11:0];
+    e8_insert <= half_insert[upper];
+    e8_removal <= half_removal[upper];
+    e8_cause <= half_cause[upper];
+    e8_quantity <= half_quantity[upper];
+    e8_count <= half_count[upper];
   end
 
   always_ff @(posedge moved_clock) begin
@@ -242,13 +279,14 @@ module level_store
   logic [4:0]        zero_slot_held;
   logic [15:0]       bank_busy;
   logic [15:0]       zero_write;
+  logic [15:0]       event_write;
   logic              zero_running;
 
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
       bank_busy[bank] = (e5_access & (e5_tick[3:0] == bank[3:0]))
                       | (moved_read & (moved_bank == bank[3:0]))
-                      | (e7_access & (e7_bank == bank[3:0]));
+                      | half_access[bank / 8];
     end
   end
 
@@ -299,20 +337,21 @@ module level_store
   // At most one event access reaches the banks at any edge, because events are at least three cycles apart
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
+      event_write[bank] = half_access[bank / 8] & (half_bank[bank / 8] == bank[2:0]);
       bank_ce[bank] = bank_busy[bank] | zero_write[bank];
-      bank_we[bank] = (e7_access & (e7_bank == bank[3:0]) & ~late_error) | zero_write[bank];
+      bank_we[bank] = (event_write[bank] & ~half_error[bank / 8]) | zero_write[bank];
       if (e5_access & (e5_tick[3:0] == bank[3:0])) begin
         bank_addr[bank] = {e5_slot, e5_side, e5_tick[8:4]};
       end else if (moved_read & (moved_bank == bank[3:0])) begin
         bank_addr[bank] = moved_addr;
-      end else if (e7_access & (e7_bank == bank[3:0])) begin
-        bank_addr[bank] = e7_addr;
+      end else if (event_write[bank]) begin
+        bank_addr[bank] = half_addr[bank / 8];
       end else if (zero_whole) begin
         bank_addr[bank] = zero_pointer[bank];
       end else begin
         bank_addr[bank] = {zero_slot_held, zero_pointer[bank][5:0]};
       end
-      bank_wdata[bank] = zero_write[bank] ? 39'd0 : new_word;
+      bank_wdata[bank] = half_word[bank / 8];
     end
   end
 

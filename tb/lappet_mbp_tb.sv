@@ -273,6 +273,7 @@ module lappet_mbp_tb;
   int counter_reset_high [COUNTERS] = '{default: 0};
   int error_hold_until = 0;
   int core_reset_from  = NONE;
+  int last_clear_edge  = NONE;  // last edge at which st_clear_busy was seen high
   int core_reset_until = NONE;
 
   // Figures and coverage
@@ -653,7 +654,8 @@ module lappet_mbp_tb;
     if (rc.addr >= ADDR_BASE && rc.addr < ADDR_BASE + SLOTS) begin
       int slot;
       slot = int'(rc.addr - ADDR_BASE);
-      if (command_queue.size() == 0 && current_clear == null && rc.value !== model.base_register(slot))
+      if (command_queue.size() == 0 && current_clear == null && last_clear_edge < rc.low &&
+          rc.value !== model.base_register(slot))
         fail($sformatf("BASE[%0d] read %08h, model %08h", slot, rc.value, model.base_register(slot)));
       return;
     end
@@ -725,6 +727,9 @@ module lappet_mbp_tb;
             fail($sformatf("st_error %b, model ERRORS %05b", st_error, model.errors));
         end
       end
+
+      if (st_clear_busy || in_reset)
+        last_clear_edge = k;
 
       // maybe-commands that a control reset withdrew
       while (command_queue.size() > 0 && commands[command_queue[0]].maybe &&
@@ -1451,6 +1456,8 @@ module lappet_mbp_tb;
     join
     measure_window = 1'b0;
     check_registers();
+    for (int slot = 0; slot < SLOTS; slot++)
+      ctl_check_read(ADDR_BASE + 16'(slot));
     if (latency_min != LATENCY || latency_max != LATENCY)
       fail($sformatf("latency from capture to launch varied from %0d to %0d", latency_min, latency_max));
     if (accepted_events < 2)
@@ -1655,6 +1662,21 @@ module lappet_mbp_tb;
     base_probe(1);
     check_registers();
 
+    // transfers started while the core is in reset are held, then served
+    fork
+      core_reset(CORE_RESET_MIN + 20);
+      begin
+        wait_ticks(12);
+        ctl_access(1'b0, ADDR_ID, 32'd0, rdata, done);
+        if (!done || rdata !== BLOCK_ID)
+          fail("read of ID started during a core reset failed");
+        ctl_access(1'b1, ADDR_BASE + 16'd1, bases[1] + 32'd9, rdata, done);
+        if (!init_done)
+          fail("base write started during a core reset acknowledged before the initial clear ended");
+      end
+    join
+    base_probe(1);
+
     // control reset alone, in the middle of a transfer, with an access right after it
     load_bases(slots, bases);
     fork
@@ -1682,7 +1704,10 @@ module lappet_mbp_tb;
           core_reset(CORE_RESET_MIN + 9);
           ctl_reset(CTL_RESET_MIN + 1);
         join
-        ctl_access(1'b1, ADDR_BASE + 16'd2, bases[2], rdata, done, 1'b1);
+        ctl_access(1'b0, ADDR_BASE + 16'd2, 32'd0, rdata, done, 1'b1);
+        wait_init();
+        ctl_check_read(ADDR_BASE + 16'd2);
+        ctl_write(ADDR_BASE + 16'd2, bases[2]);
       end
     join
     base_probe(2);
@@ -1860,6 +1885,17 @@ module lappet_mbp_tb;
     send_level(1, 0, 4, 210, 5, 0);
     send_level(1, 0, 4, 190, 5, 0);
 
+    // a bad report sequence word read by a clear record
+    settle();
+    schedule_action(edge_no + 1, '{kind: "G", value: 0, addr: 0, mask: 48'h1, match: model.report_number[4] + 1});
+    next_at = edge_no + 6;
+    send_level(1, 0, 4, 210, 5, 0);
+    settle();
+    ctl_write(ADDR_CLEAR, 32'd4);
+    wait_quiet();
+    next_at = edge_no + 4;
+    send_level(0, 0, 4, 210, 5, 1);
+
     // base parity through the small store fault on a base write
     settle();
     schedule_action(edge_no + 1, '{kind: "G", value: 0, addr: 0, mask: 48'h1, match: 32'h00AB_CDE0});
@@ -1926,7 +1962,7 @@ module lappet_mbp_tb;
       if (cause_count[cause] < 2)
         fail($sformatf("bench: cause %0d produced %0d times", cause, cause_count[cause]));
     if (model.moved_parity_records < 1 || model.cumulative[CNT_LEFTOVER] < 1 ||
-        model.cumulative[CNT_SEQUENCE_PARITY] < 1 || model.cumulative[CNT_SPACING_DROPS] < 3)
+        model.cumulative[CNT_SEQUENCE_PARITY] < 2 || model.cumulative[CNT_SPACING_DROPS] < 3)
       fail("bench: moved parity, leftover, sequence parity or spacing drop not produced");
     if (lappet_sim_pkg::level_fault_armed || lappet_sim_pkg::small_fault_armed)
       fail("bench: a fault stayed armed");

@@ -87,10 +87,10 @@ $(FLOW_DIR)/6_taps.odb: $(FLOW_DIR)/6_taps.sig | $(FLOW_DIR)/5_pdn.odb
 $(FLOW_DIR)/7_scan.odb: $(FLOW_DIR)/7_scan.sig | $(FLOW_DIR)/6_taps.odb
 	$(call stage,7_scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW_DIR)/8_global_place.odb: $(FLOW_DIR)/8_global_place.sig | $(FLOW_DIR)/7_scan.odb
+$(FLOW_DIR)/9_detail_place.odb: $(FLOW_DIR)/8_global_place.sig | $(FLOW_DIR)/7_scan.odb
 	$(call stage,8_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW_DIR)/9_detail_place.odb: $(FLOW_DIR)/9_detail_place.sig | $(FLOW_DIR)/8_global_place.odb
+$(FLOW_DIR)/9_detail_place.odb: $(FLOW_DIR)/9_detail_place.sig | $(FLOW_DIR)/9_detail_place.odb
 	$(call stage,9_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 synth: $(FLOW_DIR)/synth.v
@@ -100,26 +100,26 @@ pins: $(FLOW_DIR)/4_pins.odb
 pdn: $(FLOW_DIR)/5_pdn.odb
 taps: $(FLOW_DIR)/6_taps.odb
 scan: $(FLOW_DIR)/7_scan.odb
-global_place: $(FLOW_DIR)/8_global_place.odb
+global_place: $(FLOW_DIR)/9_detail_place.odb
 detail_place: $(FLOW_DIR)/9_detail_place.odb
 flow: detail_place
 
 # CHECKS
-check-floorplan: $(FLOW_DIR)/8_global_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl $(FLOW_DIR)/8_global_place.odb
+check-floorplan: $(FLOW_DIR)/9_detail_place.odb
+	DATABASE=$(FLOW_DIR)/9_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Each damaged copy of the placed database must make the floorplan check fail.
-check-floorplan-faults: $(FLOW_DIR)/8_global_place.odb
-	scripts/check_floorplan_faults $(FLOW_DIR)/8_global_place.odb $(FLOW_DIR)/faults
+check-floorplan-faults: $(FLOW_DIR)/9_detail_place.odb
+	scripts/check_floorplan_faults $(FLOW_DIR)/9_detail_place.odb $(FLOW_DIR)/faults
 
-early: $(FLOW_DIR)/8_global_place.odb
-	signoff run $(CONFIG) --early $(FLOW_DIR)/8_global_place.odb
+early: $(FLOW_DIR)/9_detail_place.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/9_detail_place.odb
 
 signoff-front:
 	signoff run $(CONFIG) --only lock,design,bench
 
 # CI
-ci: signoff-front global_place early check-floorplan check-floorplan-faults
+ci: signoff-front detail_place early check-floorplan check-floorplan-faults
 
 # VIEWS
 views:

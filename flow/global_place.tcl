@@ -24,8 +24,8 @@ estimate_parasitics -placement
 repair_design
 
 # CONSTRAINED ENDPOINTS
-proc port_behind {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
+proc port_behind {iterm} {
+    set net [$iterm getNet]
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
             return [[lindex [$net getBTerms] 0] getName]
@@ -51,7 +51,7 @@ set gaps {}
 foreach line [split $setup_log \n] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
         if {[string match d2d_lane* $name] || $name eq "d2d_fclk"} continue
-        if {[regexp {^(.*)/SI$} $name -> flop] && [string match scan_in* [port_behind [[ord::get_db_block] findInst $flop] SI]]} continue
+        if {[regexp {/SI$} $name] && [string match scan_in* [port_behind [sta::sta_to_db_pin [get_pins $name]]]]} continue
         lappend gaps $name
     } elseif {[regexp {^Warning: There (are|is) \d+ (clocks?|combinational loops?|.*multiple clocks).*} $line]} {
         lappend gaps $line

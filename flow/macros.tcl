@@ -97,12 +97,28 @@ place $sequence_store [on_strap [expr {0.76 * $width}]] $store_y MY
 # HALOS AND ROWS
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
-# Nothing is placed within 4 um of the PHY.
+# Nothing is placed within 4 um of the PHY. cut_rows takes one halo for every macro, so the rows that reach into
+# the PHY's halo are shortened here, and a placement blockage covers the halo as well.
 set dbu [$block getDbUnitsPerMicron]
 set phy_box [$phy getBBox]
 set halo [expr {round($phy_halo * $dbu)}]
-odb::dbBlockage_create $block [expr {[$phy_box xMin] - $halo}] [expr {max(0, [$phy_box yMin] - $halo)}] \
-    [$phy_box xMax] [expr {min([$die yMax], [$phy_box yMax] + $halo)}]
+set keep_left [expr {[$phy_box xMin] - $halo}]
+set keep_bottom [expr {[$phy_box yMin] - $halo}]
+set keep_top [expr {[$phy_box yMax] + $halo}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_bottom || [$box yMin] >= $keep_top || [$box xMax] <= $keep_left} continue
+    set site [$row getSite]
+    set sites [expr {($keep_left - [$box xMin]) / [$site getWidth]}]
+    lassign [$row getOrigin] row_x row_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+odb::dbBlockage_create $block $keep_left [expr {max(0, $keep_bottom)}] [$phy_box xMax] [expr {min([$die yMax], $keep_top)}]
 
 # The PHY's view obstructs M1 to M7, and the die carries its own routing blockage over the inside of the footprint
 # on M1 to M6 as well, clear of the pin faces, so the grid's M5 straps stay off it.

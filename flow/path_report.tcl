@@ -3,7 +3,7 @@
 proc flop_inputs {pattern} {
     set pins {}
     foreach cell [get_cells -quiet -regexp $pattern] {
-        if {![sta::is_register [sta::sta_to_db_inst $cell]]} continue
+        if {![regexp {^(SDFH|DFF)} [get_property $cell ref_name]]} continue
         lappend pins {*}[get_pins -quiet -of_objects $cell -filter "name == D"]
     }
     return $pins

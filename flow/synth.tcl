@@ -41,15 +41,12 @@ read_slang --top lappet_mbp --ignore-assertions --keep-hierarchy {*}$::env(RTL_F
 hierarchy -check -top lappet_mbp
 
 # ELABORATE AND FLATTEN
-synth -top lappet_mbp -flatten -run :fine
+synth -top lappet_mbp -flatten -noabc
 opt -purge
 
 # Register names follow the RTL, so equivalence and the scan step can find them.
 splitnets
 yosys rename -wire t:$*DFF* t:$*dff* t:$*DLATCH*
-
-synth -top lappet_mbp -run fine:check -noabc
-opt -purge
 
 # FLOPS AND LATCHES
 techmap -map $platform/yoSys/cells_latch_L.v

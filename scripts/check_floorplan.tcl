@@ -1,4 +1,4 @@
-set database [lindex $argv 0]
+set database $::env(DATABASE)
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -115,7 +115,7 @@ if {$phy ne ""} {
     $keep_out init [expr {[$phy_box xMin] - $halo}] [expr {[$phy_box yMin] - $halo}] [$phy_box xMax] [expr {[$phy_box yMax] + $halo}]
     set layers {}
     foreach obstruction [[$phy getMaster] getObstructions] {
-        set box [$obstruction getBox]
+        set box $obstruction
         if {[$box xMin] == 0 && [$box yMin] == 0 && [$box xMax] == [[$phy getMaster] getWidth] && [$box yMax] == [[$phy getMaster] getHeight]} {
             lappend layers [[$obstruction getTechLayer] getName]
         }
@@ -225,6 +225,34 @@ proc load_of {net} {
     }
     return $found
 }
+# The next chain element on a net, through any buffers that repair put on it.
+proc chain_successor {net depth} {
+    foreach iterm [load_of $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^SDFH} $master] && $pin eq "SI"} {
+            return [list flop $inst]
+        } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
+            return [list latch $inst]
+        } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+            return [list gate $inst]
+        }
+    }
+    if {$depth < 8} {
+        foreach iterm [load_of $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set found [chain_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+                if {$found ne ""} {
+                    return $found
+                }
+            }
+        }
+    }
+    return ""
+}
+
 proc clock_net {inst} {
     return [[$inst findITerm CLK] getNet]
 }
@@ -247,21 +275,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set previous ""
     set ended 0
     for {set step 0} {$step < 100000} {incr step} {
-        set next ""
-        foreach iterm [load_of $net] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[regexp {^SDFH} $master] && $pin eq "SI"} {
-                set next [list flop $inst]
-            } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
-                set next [list latch $inst]
-            } elseif {[regexp {^AND2} $master] && [string match scan_out_gate_* [$inst getName]]} {
-                set next [list gate $inst]
-            } elseif {[regexp {^BUF} $master]} {
-                set next [list buffer $inst]
-            }
-        }
+        set next [chain_successor $net 0]
         lassign $next kind inst
         if {$kind eq ""} {
             fail "chains: chain $chain stops after $length flops"
@@ -281,10 +295,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
             }
             set ended 1
             break
-        }
-        if {$kind eq "buffer"} {
-            set net [[$inst findITerm Y] getNet]
-            continue
         }
         if {$kind eq "latch"} {
             set net [[$inst findITerm Q] getNet]

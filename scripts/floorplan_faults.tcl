@@ -1,6 +1,6 @@
-set database [lindex $argv 0]
-set folder [lindex $argv 1]
-set kind [lindex $argv 2]
+set database $::env(DATABASE)
+set folder $::env(FAULT_DIR)
+set kind $::env(FAULT)
 read_db $database
 set block [ord::get_db_block]
 
@@ -21,11 +21,10 @@ switch $kind {
     }
     pin_side {
         # An event input moved to the north edge
-        set bpin [lindex [[$block findBTerm "ev_data\[0\]"] getBPins] 0]
+        set bterm [$block findBTerm "ev_data\[0\]"]
         set die [$block getDieArea]
-        set box [$bpin getBBox]
-        $bpin destroy
-        set bpin [odb::dbBPin_create [$block findBTerm "ev_data\[0\]"]]
+        odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+        set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M5] 100000 [expr {[$die yMax] - 192}] 100024 [$die yMax]
         $bpin setPlacementStatus PLACED
     }

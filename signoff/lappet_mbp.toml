@@ -55,6 +55,431 @@ reason = "lockup latches where a scan chain passes from clk to ctl_clk"
 # reset synchronizers are entered here together with the RTL that they describe.
 
 # POWER
-# Assumed bump sites on M9, one VDD and one VSS bump in each 43.2 um cell of the die, each fed at three points
-# 6 um apart along the M9 strap under it.
+# Assumed bump sites on M9: one VDD and one VSS bump in each 43.2 um cell of the die, each fed at three points
+# 6 um apart along the M9 strap of its net under it. The lists are written by scripts/bump_sites.tcl from the
+# grid of build/flow/5_pdn.odb.
 [power]
+sources.VDD = [
+    ["M9", 31.280, 4.800],
+    ["M9", 31.280, 10.800],
+    ["M9", 31.280, 16.800],
+    ["M9", 31.280, 48.000],
+    ["M9", 31.280, 54.000],
+    ["M9", 31.280, 60.000],
+    ["M9", 31.280, 91.200],
+    ["M9", 31.280, 97.200],
+    ["M9", 31.280, 103.200],
+    ["M9", 31.280, 134.400],
+    ["M9", 31.280, 140.400],
+    ["M9", 31.280, 146.400],
+    ["M9", 31.280, 177.600],
+    ["M9", 31.280, 183.600],
+    ["M9", 31.280, 189.600],
+    ["M9", 31.280, 220.800],
+    ["M9", 31.280, 226.800],
+    ["M9", 31.280, 232.800],
+    ["M9", 74.480, 4.800],
+    ["M9", 74.480, 10.800],
+    ["M9", 74.480, 16.800],
+    ["M9", 74.480, 48.000],
+    ["M9", 74.480, 54.000],
+    ["M9", 74.480, 60.000],
+    ["M9", 74.480, 91.200],
+    ["M9", 74.480, 97.200],
+    ["M9", 74.480, 103.200],
+    ["M9", 74.480, 134.400],
+    ["M9", 74.480, 140.400],
+    ["M9", 74.480, 146.400],
+    ["M9", 74.480, 177.600],
+    ["M9", 74.480, 183.600],
+    ["M9", 74.480, 189.600],
+    ["M9", 74.480, 220.800],
+    ["M9", 74.480, 226.800],
+    ["M9", 74.480, 232.800],
+    ["M9", 117.680, 4.800],
+    ["M9", 117.680, 10.800],
+    ["M9", 117.680, 16.800],
+    ["M9", 117.680, 48.000],
+    ["M9", 117.680, 54.000],
+    ["M9", 117.680, 60.000],
+    ["M9", 117.680, 91.200],
+    ["M9", 117.680, 97.200],
+    ["M9", 117.680, 103.200],
+    ["M9", 117.680, 134.400],
+    ["M9", 117.680, 140.400],
+    ["M9", 117.680, 146.400],
+    ["M9", 117.680, 177.600],
+    ["M9", 117.680, 183.600],
+    ["M9", 117.680, 189.600],
+    ["M9", 117.680, 220.800],
+    ["M9", 117.680, 226.800],
+    ["M9", 117.680, 232.800],
+    ["M9", 160.880, 4.800],
+    ["M9", 160.880, 10.800],
+    ["M9", 160.880, 16.800],
+    ["M9", 160.880, 48.000],
+    ["M9", 160.880, 54.000],
+    ["M9", 160.880, 60.000],
+    ["M9", 160.880, 91.200],
+    ["M9", 160.880, 97.200],
+    ["M9", 160.880, 103.200],
+    ["M9", 160.880, 134.400],
+    ["M9", 160.880, 140.400],
+    ["M9", 160.880, 146.400],
+    ["M9", 160.880, 177.600],
+    ["M9", 160.880, 183.600],
+    ["M9", 160.880, 189.600],
+    ["M9", 160.880, 220.800],
+    ["M9", 160.880, 226.800],
+    ["M9", 160.880, 232.800],
+    ["M9", 204.080, 4.800],
+    ["M9", 204.080, 10.800],
+    ["M9", 204.080, 16.800],
+    ["M9", 204.080, 48.000],
+    ["M9", 204.080, 54.000],
+    ["M9", 204.080, 60.000],
+    ["M9", 204.080, 91.200],
+    ["M9", 204.080, 97.200],
+    ["M9", 204.080, 103.200],
+    ["M9", 204.080, 134.400],
+    ["M9", 204.080, 140.400],
+    ["M9", 204.080, 146.400],
+    ["M9", 204.080, 177.600],
+    ["M9", 204.080, 183.600],
+    ["M9", 204.080, 189.600],
+    ["M9", 204.080, 220.800],
+    ["M9", 204.080, 226.800],
+    ["M9", 204.080, 232.800],
+    ["M9", 247.280, 4.800],
+    ["M9", 247.280, 10.800],
+    ["M9", 247.280, 16.800],
+    ["M9", 247.280, 48.000],
+    ["M9", 247.280, 54.000],
+    ["M9", 247.280, 60.000],
+    ["M9", 247.280, 91.200],
+    ["M9", 247.280, 97.200],
+    ["M9", 247.280, 103.200],
+    ["M9", 247.280, 134.400],
+    ["M9", 247.280, 140.400],
+    ["M9", 247.280, 146.400],
+    ["M9", 247.280, 177.600],
+    ["M9", 247.280, 183.600],
+    ["M9", 247.280, 189.600],
+    ["M9", 247.280, 220.800],
+    ["M9", 247.280, 226.800],
+    ["M9", 247.280, 232.800],
+    ["M9", 290.480, 4.800],
+    ["M9", 290.480, 10.800],
+    ["M9", 290.480, 16.800],
+    ["M9", 290.480, 48.000],
+    ["M9", 290.480, 54.000],
+    ["M9", 290.480, 60.000],
+    ["M9", 290.480, 91.200],
+    ["M9", 290.480, 97.200],
+    ["M9", 290.480, 103.200],
+    ["M9", 290.480, 134.400],
+    ["M9", 290.480, 140.400],
+    ["M9", 290.480, 146.400],
+    ["M9", 290.480, 177.600],
+    ["M9", 290.480, 183.600],
+    ["M9", 290.480, 189.600],
+    ["M9", 290.480, 220.800],
+    ["M9", 290.480, 226.800],
+    ["M9", 290.480, 232.800],
+    ["M9", 333.680, 4.800],
+    ["M9", 333.680, 10.800],
+    ["M9", 333.680, 16.800],
+    ["M9", 333.680, 48.000],
+    ["M9", 333.680, 54.000],
+    ["M9", 333.680, 60.000],
+    ["M9", 333.680, 91.200],
+    ["M9", 333.680, 97.200],
+    ["M9", 333.680, 103.200],
+    ["M9", 333.680, 134.400],
+    ["M9", 333.680, 140.400],
+    ["M9", 333.680, 146.400],
+    ["M9", 333.680, 177.600],
+    ["M9", 333.680, 183.600],
+    ["M9", 333.680, 189.600],
+    ["M9", 333.680, 220.800],
+    ["M9", 333.680, 226.800],
+    ["M9", 333.680, 232.800],
+    ["M9", 376.880, 4.800],
+    ["M9", 376.880, 10.800],
+    ["M9", 376.880, 16.800],
+    ["M9", 376.880, 48.000],
+    ["M9", 376.880, 54.000],
+    ["M9", 376.880, 60.000],
+    ["M9", 376.880, 91.200],
+    ["M9", 376.880, 97.200],
+    ["M9", 376.880, 103.200],
+    ["M9", 376.880, 134.400],
+    ["M9", 376.880, 140.400],
+    ["M9", 376.880, 146.400],
+    ["M9", 376.880, 177.600],
+    ["M9", 376.880, 183.600],
+    ["M9", 376.880, 189.600],
+    ["M9", 376.880, 220.800],
+    ["M9", 376.880, 226.800],
+    ["M9", 376.880, 232.800],
+    ["M9", 420.080, 4.800],
+    ["M9", 420.080, 10.800],
+    ["M9", 420.080, 16.800],
+    ["M9", 420.080, 48.000],
+    ["M9", 420.080, 54.000],
+    ["M9", 420.080, 60.000],
+    ["M9", 420.080, 91.200],
+    ["M9", 420.080, 97.200],
+    ["M9", 420.080, 103.200],
+    ["M9", 420.080, 134.400],
+    ["M9", 420.080, 140.400],
+    ["M9", 420.080, 146.400],
+    ["M9", 420.080, 177.600],
+    ["M9", 420.080, 183.600],
+    ["M9", 420.080, 189.600],
+    ["M9", 420.080, 220.800],
+    ["M9", 420.080, 226.800],
+    ["M9", 420.080, 232.800],
+    ["M9", 463.280, 4.800],
+    ["M9", 463.280, 10.800],
+    ["M9", 463.280, 16.800],
+    ["M9", 463.280, 48.000],
+    ["M9", 463.280, 54.000],
+    ["M9", 463.280, 60.000],
+    ["M9", 463.280, 91.200],
+    ["M9", 463.280, 97.200],
+    ["M9", 463.280, 103.200],
+    ["M9", 463.280, 134.400],
+    ["M9", 463.280, 140.400],
+    ["M9", 463.280, 146.400],
+    ["M9", 463.280, 177.600],
+    ["M9", 463.280, 183.600],
+    ["M9", 463.280, 189.600],
+    ["M9", 463.280, 220.800],
+    ["M9", 463.280, 226.800],
+    ["M9", 463.280, 232.800],
+    ["M9", 484.880, 4.800],
+    ["M9", 484.880, 10.800],
+    ["M9", 484.880, 16.800],
+    ["M9", 484.880, 48.000],
+    ["M9", 484.880, 54.000],
+    ["M9", 484.880, 60.000],
+    ["M9", 484.880, 91.200],
+    ["M9", 484.880, 97.200],
+    ["M9", 484.880, 103.200],
+    ["M9", 484.880, 134.400],
+    ["M9", 484.880, 140.400],
+    ["M9", 484.880, 146.400],
+    ["M9", 484.880, 177.600],
+    ["M9", 484.880, 183.600],
+    ["M9", 484.880, 189.600],
+    ["M9", 484.880, 220.800],
+    ["M9", 484.880, 226.800],
+    ["M9", 484.880, 232.800],
+]
+sources.VSS = [
+    ["M9", 28.080, 26.400],
+    ["M9", 28.080, 32.400],
+    ["M9", 28.080, 38.400],
+    ["M9", 28.080, 69.600],
+    ["M9", 28.080, 75.600],
+    ["M9", 28.080, 81.600],
+    ["M9", 28.080, 112.800],
+    ["M9", 28.080, 118.800],
+    ["M9", 28.080, 124.800],
+    ["M9", 28.080, 156.000],
+    ["M9", 28.080, 162.000],
+    ["M9", 28.080, 168.000],
+    ["M9", 28.080, 199.200],
+    ["M9", 28.080, 205.200],
+    ["M9", 28.080, 211.200],
+    ["M9", 28.080, 242.400],
+    ["M9", 28.080, 248.400],
+    ["M9", 71.280, 26.400],
+    ["M9", 71.280, 32.400],
+    ["M9", 71.280, 38.400],
+    ["M9", 71.280, 69.600],
+    ["M9", 71.280, 75.600],
+    ["M9", 71.280, 81.600],
+    ["M9", 71.280, 112.800],
+    ["M9", 71.280, 118.800],
+    ["M9", 71.280, 124.800],
+    ["M9", 71.280, 156.000],
+    ["M9", 71.280, 162.000],
+    ["M9", 71.280, 168.000],
+    ["M9", 71.280, 199.200],
+    ["M9", 71.280, 205.200],
+    ["M9", 71.280, 211.200],
+    ["M9", 71.280, 242.400],
+    ["M9", 71.280, 248.400],
+    ["M9", 114.480, 26.400],
+    ["M9", 114.480, 32.400],
+    ["M9", 114.480, 38.400],
+    ["M9", 114.480, 69.600],
+    ["M9", 114.480, 75.600],
+    ["M9", 114.480, 81.600],
+    ["M9", 114.480, 112.800],
+    ["M9", 114.480, 118.800],
+    ["M9", 114.480, 124.800],
+    ["M9", 114.480, 156.000],
+    ["M9", 114.480, 162.000],
+    ["M9", 114.480, 168.000],
+    ["M9", 114.480, 199.200],
+    ["M9", 114.480, 205.200],
+    ["M9", 114.480, 211.200],
+    ["M9", 114.480, 242.400],
+    ["M9", 114.480, 248.400],
+    ["M9", 157.680, 26.400],
+    ["M9", 157.680, 32.400],
+    ["M9", 157.680, 38.400],
+    ["M9", 157.680, 69.600],
+    ["M9", 157.680, 75.600],
+    ["M9", 157.680, 81.600],
+    ["M9", 157.680, 112.800],
+    ["M9", 157.680, 118.800],
+    ["M9", 157.680, 124.800],
+    ["M9", 157.680, 156.000],
+    ["M9", 157.680, 162.000],
+    ["M9", 157.680, 168.000],
+    ["M9", 157.680, 199.200],
+    ["M9", 157.680, 205.200],
+    ["M9", 157.680, 211.200],
+    ["M9", 157.680, 242.400],
+    ["M9", 157.680, 248.400],
+    ["M9", 200.880, 26.400],
+    ["M9", 200.880, 32.400],
+    ["M9", 200.880, 38.400],
+    ["M9", 200.880, 69.600],
+    ["M9", 200.880, 75.600],
+    ["M9", 200.880, 81.600],
+    ["M9", 200.880, 112.800],
+    ["M9", 200.880, 118.800],
+    ["M9", 200.880, 124.800],
+    ["M9", 200.880, 156.000],
+    ["M9", 200.880, 162.000],
+    ["M9", 200.880, 168.000],
+    ["M9", 200.880, 199.200],
+    ["M9", 200.880, 205.200],
+    ["M9", 200.880, 211.200],
+    ["M9", 200.880, 242.400],
+    ["M9", 200.880, 248.400],
+    ["M9", 244.080, 26.400],
+    ["M9", 244.080, 32.400],
+    ["M9", 244.080, 38.400],
+    ["M9", 244.080, 69.600],
+    ["M9", 244.080, 75.600],
+    ["M9", 244.080, 81.600],
+    ["M9", 244.080, 112.800],
+    ["M9", 244.080, 118.800],
+    ["M9", 244.080, 124.800],
+    ["M9", 244.080, 156.000],
+    ["M9", 244.080, 162.000],
+    ["M9", 244.080, 168.000],
+    ["M9", 244.080, 199.200],
+    ["M9", 244.080, 205.200],
+    ["M9", 244.080, 211.200],
+    ["M9", 244.080, 242.400],
+    ["M9", 244.080, 248.400],
+    ["M9", 287.280, 26.400],
+    ["M9", 287.280, 32.400],
+    ["M9", 287.280, 38.400],
+    ["M9", 287.280, 69.600],
+    ["M9", 287.280, 75.600],
+    ["M9", 287.280, 81.600],
+    ["M9", 287.280, 112.800],
+    ["M9", 287.280, 118.800],
+    ["M9", 287.280, 124.800],
+    ["M9", 287.280, 156.000],
+    ["M9", 287.280, 162.000],
+    ["M9", 287.280, 168.000],
+    ["M9", 287.280, 199.200],
+    ["M9", 287.280, 205.200],
+    ["M9", 287.280, 211.200],
+    ["M9", 287.280, 242.400],
+    ["M9", 287.280, 248.400],
+    ["M9", 330.480, 26.400],
+    ["M9", 330.480, 32.400],
+    ["M9", 330.480, 38.400],
+    ["M9", 330.480, 69.600],
+    ["M9", 330.480, 75.600],
+    ["M9", 330.480, 81.600],
+    ["M9", 330.480, 112.800],
+    ["M9", 330.480, 118.800],
+    ["M9", 330.480, 124.800],
+    ["M9", 330.480, 156.000],
+    ["M9", 330.480, 162.000],
+    ["M9", 330.480, 168.000],
+    ["M9", 330.480, 199.200],
+    ["M9", 330.480, 205.200],
+    ["M9", 330.480, 211.200],
+    ["M9", 330.480, 242.400],
+    ["M9", 330.480, 248.400],
+    ["M9", 373.680, 26.400],
+    ["M9", 373.680, 32.400],
+    ["M9", 373.680, 38.400],
+    ["M9", 373.680, 69.600],
+    ["M9", 373.680, 75.600],
+    ["M9", 373.680, 81.600],
+    ["M9", 373.680, 112.800],
+    ["M9", 373.680, 118.800],
+    ["M9", 373.680, 124.800],
+    ["M9", 373.680, 156.000],
+    ["M9", 373.680, 162.000],
+    ["M9", 373.680, 168.000],
+    ["M9", 373.680, 199.200],
+    ["M9", 373.680, 205.200],
+    ["M9", 373.680, 211.200],
+    ["M9", 373.680, 242.400],
+    ["M9", 373.680, 248.400],
+    ["M9", 416.880, 26.400],
+    ["M9", 416.880, 32.400],
+    ["M9", 416.880, 38.400],
+    ["M9", 416.880, 69.600],
+    ["M9", 416.880, 75.600],
+    ["M9", 416.880, 81.600],
+    ["M9", 416.880, 112.800],
+    ["M9", 416.880, 118.800],
+    ["M9", 416.880, 124.800],
+    ["M9", 416.880, 156.000],
+    ["M9", 416.880, 162.000],
+    ["M9", 416.880, 168.000],
+    ["M9", 416.880, 199.200],
+    ["M9", 416.880, 205.200],
+    ["M9", 416.880, 211.200],
+    ["M9", 416.880, 242.400],
+    ["M9", 416.880, 248.400],
+    ["M9", 460.080, 26.400],
+    ["M9", 460.080, 32.400],
+    ["M9", 460.080, 38.400],
+    ["M9", 460.080, 69.600],
+    ["M9", 460.080, 75.600],
+    ["M9", 460.080, 81.600],
+    ["M9", 460.080, 112.800],
+    ["M9", 460.080, 118.800],
+    ["M9", 460.080, 124.800],
+    ["M9", 460.080, 156.000],
+    ["M9", 460.080, 162.000],
+    ["M9", 460.080, 168.000],
+    ["M9", 460.080, 199.200],
+    ["M9", 460.080, 205.200],
+    ["M9", 460.080, 211.200],
+    ["M9", 460.080, 242.400],
+    ["M9", 460.080, 248.400],
+    ["M9", 503.280, 26.400],
+    ["M9", 503.280, 32.400],
+    ["M9", 503.280, 38.400],
+    ["M9", 503.280, 69.600],
+    ["M9", 503.280, 75.600],
+    ["M9", 503.280, 81.600],
+    ["M9", 503.280, 112.800],
+    ["M9", 503.280, 118.800],
+    ["M9", 503.280, 124.800],
+    ["M9", 503.280, 156.000],
+    ["M9", 503.280, 162.000],
+    ["M9", 503.280, 168.000],
+    ["M9", 503.280, 199.200],
+    ["M9", 503.280, 205.200],
+    ["M9", 503.280, 211.200],
+    ["M9", 503.280, 242.400],
+    ["M9", 503.280, 248.400],
+]

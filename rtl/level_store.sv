@@ -85,14 +85,23 @@ module level_store
   assign moved_bank = e6_tick11[3:0];
 
   // READ MUX
-  logic [3:0]  read_bank;
-  logic [38:0] read_word;
+  // A one-hot select is registered beside every bank and the read data is ORed towards each half's E7 register.
+  // A binary select would have to reach all 624 mux inputs along the row within the read cycle.
+  logic [15:0]      read_select;
+  logic [1:0][38:0] half_read;
 
   always_ff @(posedge clk) begin
-    read_bank <= moved_read ? moved_bank : e5_tick[3:0];
+    for (int bank = 0; bank < 16; bank++) begin
+      read_select[bank] <= moved_read ? (moved_bank == bank[3:0]) : (e5_tick[3:0] == bank[3:0]);
+    end
   end
 
-  assign read_word = bank_rdata[read_bank];
+  always_comb begin
+    half_read = '0;
+    for (int bank = 0; bank < 16; bank++) begin
+      half_read[bank / 8] = half_read[bank / 8] | (bank_rdata[bank] & {39{read_select[bank]}});
+    end
+  end
 
   // UPDATE, ONE COPY PER HALF ROW
   // Each half of the row of banks has its own E7 register and adders, placed over it, so the write data reaches eight banks.
@@ -166,7 +175,7 @@ module level_store
     always_ff @(posedge clock) begin
       addr <= e6_addr;
       bank <= e6_bank[2:0];
-      word <= read_word;
+      word <= half_read[half];
       quantity_delta <= e6_quantity_delta;
       count_delta <= e6_count_delta;
       count_negated <= 13'd0 - e6_count_delta;
@@ -267,7 +276,7 @@ module level_store
   end
 
   always_ff @(posedge moved_clock) begin
-    e8_moved_word <= read_word;
+    e8_moved_word <= half_read[0] | half_read[1];
   end
 
   // ZEROING

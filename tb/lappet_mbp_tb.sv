@@ -731,7 +731,7 @@ module lappet_mbp_tb;
       if (st_clear_busy || in_reset)
         last_clear_edge = k;
 
-      // maybe-commands that a control reset withdrew
+      // commands that a control reset withdrew
       while (command_queue.size() > 0 && commands[command_queue[0]].maybe &&
              !commands[command_queue[0]].applied && k > commands[command_queue[0]].maybe_until)
         void'(command_queue.pop_front());

@@ -562,7 +562,9 @@ Counters are 32 bits and wrap. They count clear records too, where they apply.
      - A record dropped while the link was down
 
 A report sequence word with bad parity is used as read. Its records go out as
-normal and the word is written back with good parity.
+normal and the word is written back with good parity. The word is checked, and
+counted in SEQUENCE_PARITY, only when an event or a clear takes a number from
+it, so an event with no record never counts.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^

@@ -87,10 +87,10 @@ $(FLOW_DIR)/6_taps.odb: $(FLOW_DIR)/6_taps.sig | $(FLOW_DIR)/5_pdn.odb
 $(FLOW_DIR)/7_scan.odb: $(FLOW_DIR)/7_scan.sig | $(FLOW_DIR)/6_taps.odb
 	$(call stage,7_scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW_DIR)/9_detail_place.odb: $(FLOW_DIR)/8_global_place.sig | $(FLOW_DIR)/7_scan.odb
+$(FLOW_DIR)/8_global_place.odb: $(FLOW_DIR)/8_global_place.sig | $(FLOW_DIR)/7_scan.odb
 	$(call stage,8_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW_DIR)/9_detail_place.odb: $(FLOW_DIR)/9_detail_place.sig | $(FLOW_DIR)/9_detail_place.odb
+$(FLOW_DIR)/9_detail_place.odb: $(FLOW_DIR)/9_detail_place.sig | $(FLOW_DIR)/8_global_place.odb
 	$(call stage,9_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 synth: $(FLOW_DIR)/synth.v
@@ -100,7 +100,7 @@ pins: $(FLOW_DIR)/4_pins.odb
 pdn: $(FLOW_DIR)/5_pdn.odb
 taps: $(FLOW_DIR)/6_taps.odb
 scan: $(FLOW_DIR)/7_scan.odb
-global_place: $(FLOW_DIR)/9_detail_place.odb
+global_place: $(FLOW_DIR)/8_global_place.odb
 detail_place: $(FLOW_DIR)/9_detail_place.odb
 flow: detail_place
 

@@ -22,8 +22,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46}]
+# The SRAM views are typical only, and the PHY's views carry the data sheet's single figures at every corner,
+# so all of them are derated 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46 */d2d_tx_phy}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46 */d2d_tx_phy}]
 
 # EVENT PORT AND STATUS (clk)
 source /opt/signoff/sdc.tcl
@@ -34,6 +36,13 @@ set_input_delay {*}$core -min 0 $event_inputs
 set status_outputs [get_ports {st_link_up st_clear_busy st_error}]
 set_output_delay {*}$core -max 490 $status_outputs
 set_output_delay {*}$core -min 0 $status_outputs
+
+# SCAN INPUTS (clk)
+# In functional mode scan_in reaches only SI pins, which the low scan_en deselects. The paths are timed with the
+# event port's budget so that they keep a bound.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 355 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
 
 # CONTROL PORT (ctl_clk)
 set control [at_mean_arrival ctl_clk]

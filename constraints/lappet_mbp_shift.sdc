@@ -23,8 +23,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46}]
+# The SRAM views are typical only, and the PHY's views carry the data sheet's single figures at every corner,
+# so all of them are derated 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46 */d2d_tx_phy}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_64x256 */fakeram_32x46 */d2d_tx_phy}]
 
 # TESTER PORTS (clk)
 source /opt/signoff/sdc.tcl

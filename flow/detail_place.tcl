@@ -9,6 +9,11 @@ dont_use_cells
 set phy [lindex [instances_of d2d_tx_phy] 0]
 set_clock_latency -140 [get_pins -of_objects [get_cells [$phy getName]] -filter "name == clk"]
 
+# SETUP REPAIR
+# The estimate at placement is what the later stages start from, so the worst paths are repaired here once.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -max_passes 3
+
 # LEGALIZATION
 # Cells that global placement left over the PHY are up to 30 um from a legal site.
 detailed_placement -max_displacement {1000 200}

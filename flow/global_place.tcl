@@ -24,26 +24,7 @@ estimate_parasitics -placement
 repair_design
 
 # CONSTRAINED ENDPOINTS
-proc port_behind {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-
-# Two kinds of endpoint are left out of the functional check: the PHY lanes, which are analog ports with no arcs,
-# and the SI pin at the head of each chain, which only the shift mode times from its scan_in port.
+# The PHY lanes are left out: they are analog ports with no arcs.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [utl::teeStringEnd]
@@ -51,7 +32,6 @@ set gaps {}
 foreach line [split $setup_log \n] {
     if {[regexp {^\s+(\S+)$} $line -> name]} {
         if {[string match d2d_lane* $name] || $name eq "d2d_fclk"} continue
-        if {[regexp {/SI$} $name] && [string match scan_in* [port_behind [sta::sta_to_db_pin [get_pins $name]]]]} continue
         lappend gaps $name
     } elseif {[regexp {^Warning: There (are|is) \d+ (clocks?|combinational loops?|.*multiple clocks).*} $line]} {
         lappend gaps $line

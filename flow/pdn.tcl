@@ -34,12 +34,7 @@ add_pdn_connect -grid phy -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
-# MESH RESISTANCE
-# The kit gives M8, M9 and V8 no resistance. The values below (0.401 ohm a square at the 40 nm minimum width,
-# 6.3 ohm a cut) are the ones that the sign-off drop analysis takes, so the flow's estimates agree with it.
-set_layer_rc -layer M8 -resistance 1.0025E-02
-set_layer_rc -layer M9 -resistance 1.0025E-02
-set_layer_rc -via V8 -resistance 6.30E-03
+set_mesh_resistance
 
 # CONNECTIVITY
 foreach net {VDD VSS} {

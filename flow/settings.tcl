@@ -49,6 +49,14 @@ proc set_wire_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# The kit gives M8, M9 and V8 no resistance. The values below (0.401 ohm a square at the 40 nm minimum width,
+# 6.3 ohm a cut) are the ones that the sign-off drop analysis takes, so the flow's own estimates agree with it.
+proc set_mesh_resistance {} {
+    set_layer_rc -layer M8 -resistance 1.0025E-02
+    set_layer_rc -layer M9 -resistance 1.0025E-02
+    set_layer_rc -via V8 -resistance 6.30E-03
+}
+
 proc block_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -39,6 +39,13 @@ name = ["d2d_lane", "d2d_fclk"]
 reason = "serial lanes and forwarded clock of the PHY, analog outputs wired straight to the east edge with no timing arcs"
 
 # SCAN
+# In functional mode scan_in reaches only the SI pins that the low scan_en deselects. It keeps the event port's
+# budget there so that those paths stay timed.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,114 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/figures.tcl
+read_both_corners
+read_db $flow_dir/9_detail_place.odb
+read_constraints constraints/lappet_mbp_func.sdc
+set_wire_estimates
+dont_use_cells
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would put the SRAMs on the PHY's macro tree and clock them well before the registers that
+# feed them. Their clock pins are taken off here and hung on the register tree once it is built.
+set sram_clocks {}
+foreach inst [block_cells] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+
+# SRAM CLOCK PINS ONTO THE REGISTER TREE
+# Each SRAM joins the leaf net of its own clock whose driver is nearest to its clock pin.
+proc leaf_nets {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        set has_sink 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getSourceType] eq "TIMING" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } else {
+                set has_sink 1
+            }
+        }
+        if {$has_sink} {
+            lappend leaves $current
+        }
+    }
+    return $leaves
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+foreach entry $sram_clocks {
+    lassign $entry pin root
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach leaf [leaf_nets $root] {
+        set driver [driver_of $leaf]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        set best $root
+    }
+    $pin connect $best
+    puts [format "SRAM clock %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+        [expr {$best_distance / 1000.0}]]
+}
+
+# PORT BUDGETS AFTER THE TREE
+# The func constraints are read again with the tree built, so the port delays count from the registers' mean
+# clock arrival at each corner.
+set ::clock_tree_built 1
+read_constraints constraints/lappet_mbp_func.sdc
+estimate_parasitics -placement
+
+# PHY CLOCK PIN
+# The PHY's Liberty carries its 140 ps internal latency as a clock-tree path, so the tree should reach its clk pin
+# that much before the registers (phy_clock_early in the figures).
+report_stage_figures 10_0_tree
+save_stage 10_0_tree
+
+# TIMING REPAIR
+# Hold is repaired with a margin because the PHY and the SRAM views are derated by 10% at sign-off and
+# flat timing at the top reads a few ps worse.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 50 -max_passes 6 -skip_last_gasp
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 10
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_figures 10_1_cts
+save_stage 10_1_cts

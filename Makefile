@@ -16,7 +16,7 @@ SDC := constraints/lappet_mbp_func.sdc constraints/lappet_mbp_shift.sdc
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all flow ci synth floorplan macros pins pdn taps scan global_place detail_place \
-	check-floorplan check-floorplan-faults early signoff-front views clean-flow FORCE
+	check-floorplan check-floorplan-faults early signoff-front signoff views clean-flow FORCE
 
 all: flow
 
@@ -118,6 +118,11 @@ early: $(FLOW_DIR)/9_detail_place.odb
 signoff-front:
 	signoff run $(CONFIG) --only lock,design,bench
 
+# SIGN-OFF
+# The clock tree, routing and final stages that write final.odb and final.gds are still to be added.
+signoff: $(FLOW_DIR)/final.odb
+	signoff run $(CONFIG)
+
 # CI
 ci: signoff-front detail_place early check-floorplan check-floorplan-faults
 
@@ -127,3 +132,8 @@ views:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sig $(FLOW_DIR)/synth.v $(FLOW_DIR)/logs
+
+include scripts/checks.mk
+
+# BACK END
+include flow/backend.mk

@@ -1,0 +1,40 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each prints what it measured and fails on a miss or a missing input.
+CHECKS_DIR := build/checks
+SCAN_DATABASE ?= $(FLOW_DIR)/9_detail_place.odb
+XCHECK_NETLIST ?= $(FLOW_DIR)/synth.v
+SIGNOFF_RUN ?= build/signoff/lappet_mbp
+OWN_CHECKS := scan-flush reset-xcheck slvt-share phy-ir phy-slack bench-figures
+
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+
+scan-flush:
+	scripts/scan_flush $(SCAN_DATABASE) $(CHECKS_DIR)/scan_flush
+
+reset-xcheck:
+	scripts/reset_xcheck $(XCHECK_NETLIST) $(CHECKS_DIR)/reset_xcheck
+
+slvt-share:
+	DATABASE=$(SCAN_DATABASE) $(OPENROAD) -threads 2 scripts/slvt_share.tcl
+
+phy-ir:
+	scripts/phy_ir.py $(SIGNOFF_RUN)
+
+phy-slack:
+	scripts/phy_slack.py $(SIGNOFF_RUN)
+
+bench-figures:
+	scripts/bench_figures.py $(SIGNOFF_RUN)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+own-checks-faults:
+	scripts/own_checks_faults $(SCAN_DATABASE) $(XCHECK_NETLIST) $(CHECKS_DIR)/faults

@@ -1,7 +1,8 @@
 # OWN CHECKS
 # Targets that the sign-off command does not measure. Each prints what it measured and fails on a miss or a missing input.
 CHECKS_DIR := build/checks
-SCAN_DATABASE ?= $(FLOW_DIR)/9_detail_place.odb
+# The final database once it exists, the placed one before
+CHECK_DATABASE ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(FLOW_DIR)/9_detail_place.odb)
 XCHECK_NETLIST ?= $(FLOW_DIR)/synth.v
 SIGNOFF_RUN ?= build/signoff/lappet_mbp
 OWN_CHECKS := scan-flush reset-xcheck slvt-share phy-ir phy-slack bench-figures
@@ -9,13 +10,13 @@ OWN_CHECKS := scan-flush reset-xcheck slvt-share phy-ir phy-slack bench-figures
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
 
 scan-flush:
-	scripts/scan_flush $(SCAN_DATABASE) $(CHECKS_DIR)/scan_flush
+	scripts/scan_flush $(CHECK_DATABASE) $(CHECKS_DIR)/scan_flush
 
 reset-xcheck:
 	scripts/reset_xcheck $(XCHECK_NETLIST) $(CHECKS_DIR)/reset_xcheck
 
 slvt-share:
-	DATABASE=$(SCAN_DATABASE) $(OPENROAD) -threads 2 scripts/slvt_share.tcl
+	DATABASE=$(CHECK_DATABASE) $(OPENROAD) -threads 2 scripts/slvt_share.tcl
 
 phy-ir:
 	scripts/phy_ir.py $(SIGNOFF_RUN)
@@ -37,4 +38,4 @@ own-checks:
 	echo "own checks passed"
 
 own-checks-faults:
-	scripts/own_checks_faults $(SCAN_DATABASE) $(XCHECK_NETLIST) $(CHECKS_DIR)/faults
+	scripts/own_checks_faults $(CHECK_DATABASE) $(XCHECK_NETLIST) $(CHECKS_DIR)/faults

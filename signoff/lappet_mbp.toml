@@ -58,8 +58,37 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from clk to ctl_clk"
 
 # CROSSINGS
-# The control handshake (request and acknowledge synchronizers, held address, data and read data) and the two
-# reset synchronizers are entered here together with the RTL that they describe.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_port.request", "core_ack"]
+reason = "request and acknowledge levels of the four-phase control handshake, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ctl_port.u_sync.core_in_reset"]
+reason = "a registered copy of the core reset, seen by the control side through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.release_stage"]
+reason = "core reset pin, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_reset.release_stage"]
+reason = "control reset pin, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_we", "core_addr", "core_wdata"]
+reason = "held in control-domain flops from before the request level rises until the acknowledge is seen, and sampled by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata"]
+reason = "held in core flops while the acknowledge level is high, and sampled by the control side only after the synchronized acknowledge"
 
 # POWER
 # Assumed bump sites on M9: one VDD and one VSS bump in each 43.2 um cell of the die, each fed at three points

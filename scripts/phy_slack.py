@@ -29,12 +29,16 @@ for corner in arguments.corners:
             ended = True
         if fields[0] != "slack":
             continue
-        if len(fields) < 6 or fields[1] not in slack or not re.fullmatch(r"-?\d+(\.\d+)?(e-?\d+)?", fields[4]):
+        if len(fields) < 6 or fields[1] not in slack:
             failures.append(f"{path} line {number} cannot be read: {line[:100]}")
             continue
         pin = fields[5].replace("\\", "")
-        if pin in pins:
-            slack[fields[1]][pin] = min(float(fields[4]), slack[fields[1]].get(pin, float("inf")))
+        if pin not in pins:
+            continue
+        if not re.fullmatch(r"-?\d+(\.\d+)?", fields[4]):
+            failures.append(f"{path} line {number} has no finite slack for {pin}: {fields[4]}")
+            continue
+        slack[fields[1]][pin] = min(float(fields[4]), slack[fields[1]].get(pin, float("inf")))
     if not ended:
         failures.append(f"{path} is cut off")
         continue

@@ -49,7 +49,8 @@ for net, worst in (("VDD", min), ("VSS", max)):
     print(f"{net} {word} at {arguments.instance}: {shift * 1e3:.2f} mV, {100 * shift / arguments.supply:.2f}% of "
           f"{arguments.supply} V, at {layer} ({x:g}, {y:g})")
     if layer != "M7":
-        print(f"note: the solver's node for {arguments.instance} on {net} is on {layer}, not on its M7 supply pins")
+        print(f"note: the voltage file gives {arguments.instance} one value on {net}, reported on {layer}, "
+              f"so its M7 pin shapes are not told apart")
     results.append((net, word, shift))
 
 missed = [f"{net} {word} {shift * 1e3:.2f} mV" for net, word, shift in results if shift > limit_v]

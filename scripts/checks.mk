@@ -4,7 +4,8 @@ CHECKS_DIR := build/checks
 # The final database once it exists, the placed one before
 CHECK_DATABASE ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(FLOW_DIR)/9_detail_place.odb)
 XCHECK_NETLIST ?= $(FLOW_DIR)/synth.v
-SIGNOFF_RUN ?= build/signoff/lappet_mbp
+# The output folder of the sign-off target when it names one, else the command's default
+SIGNOFF_RUN ?= $(or $(SIGNOFF_OUT),build/signoff/lappet_mbp)
 OWN_CHECKS := scan-flush reset-xcheck slvt-share phy-ir phy-slack bench-figures
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)

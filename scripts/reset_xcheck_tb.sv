@@ -78,8 +78,9 @@ module reset_xcheck_tb;
   endtask
 
   // CORE OUTPUTS
-  // st_clear_busy is high and no record is launched from the fourth clk edge after rst_n falls.
-  // Every status output is known from the eighth edge after rst_n rises, past the synchronizer and the reset registers.
+  // st_clear_busy and tx_valid are defined from the fourth clk edge after rst_n falls, where the first is high and the
+  // second low. The other outputs are checked from the eighth edge after rst_n rises, past the synchronizer and the
+  // reset registers.
   always @(negedge clk) begin
     if (core_edges_asserted >= 4 && $isunknown(st_clear_busy))
       unknown("st_clear_busy", st_clear_busy, core_edges_asserted, "rst_n fell");
@@ -96,7 +97,7 @@ module reset_xcheck_tb;
   end
 
   // CONTROL OUTPUTS
-  // ctl_ack is low from the third ctl_clk edge after ctl_rst_n falls.
+  // ctl_ack is defined, and low, from the third ctl_clk edge after ctl_rst_n falls.
   always @(negedge ctl_clk) begin
     if (ctl_edges_asserted >= 3 && $isunknown(ctl_ack))
       unknown("ctl_ack", ctl_ack, ctl_edges_asserted, "ctl_rst_n fell");

@@ -207,10 +207,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $port disconnect
     set out [odb::dbNet_create $block "scan_out_$chain"]
     $port connect $out
+    # The RTL's constant 0 reaches the port through a tie cell, sometimes behind a buffer: remove both.
     if {$old ne "NULL" && ![llength [$old getBTerms]]} {
-        set iterms [$old getITerms]
-        if {[llength $iterms] == 1 && [regexp {^TIE} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [[lindex $iterms 0] getInst]
+        foreach iterm [$old getITerms] {
+            set driver [$iterm getInst]
+            if {![$iterm isOutputSignal] || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} continue
+            set tie_net NULL
+            if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+                set tie_net [[$driver findITerm A] getNet]
+            }
+            odb::dbInst_destroy $driver
+            if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
+                set tie_iterms [$tie_net getITerms]
+                if {[llength $tie_iterms] == 1 && [regexp {^TIE} [[[[lindex $tie_iterms 0] getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [[lindex $tie_iterms 0] getInst]
+                    odb::dbNet_destroy $tie_net
+                }
+            }
         }
         if {![llength [$old getITerms]]} {
             odb::dbNet_destroy $old

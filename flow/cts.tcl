@@ -22,12 +22,13 @@ foreach inst [block_cells] {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -balance_levels -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 
 # SRAM CLOCK PINS ONTO THE REGISTER TREE
-# Each SRAM joins the leaf net of its own clock whose driver is nearest to its clock pin.
-proc leaf_nets {net} {
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf buffer of
+# its clock. It is then clocked one leaf buffer deep, like the registers around it, and loads no leaf net.
+proc leaf_drivers {net} {
     set leaves {}
     set pending [list $net]
     while {[llength $pending]} {
@@ -46,42 +47,65 @@ proc leaf_nets {net} {
             }
         }
         if {$has_sink} {
-            lappend leaves $current
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend leaves $iterm
+                }
+            }
         }
     }
     return $leaves
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
+# Leaf drivers are judged by their arrival at the slow corner, and only those within 20 ps of the registers' mean
+# arrival may feed an SRAM, so that no SRAM is clocked far from the registers that launch its inputs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins means
+set mean [dict get $means slow]
+set leaf_arrival {}
+foreach cell [get_cells {clkbuf_* delaybuf_*}] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set arrival [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise 1]
+    if {[dict exists $arrival clk slow]} {
+        dict set leaf_arrival [sta::sta_to_db_pin $output] [dict get $arrival clk slow]
     }
-    return "NULL"
 }
 
+set block [ord::get_db_block]
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 foreach entry $sram_clocks {
     lassign $entry pin root
     lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
+    set best "NULL"
     set best_distance 1e12
-    foreach leaf [leaf_nets $root] {
-        set driver [driver_of $leaf]
-        if {$driver eq "NULL"} continue
+    foreach driver [leaf_drivers $root] {
+        if {![dict exists $leaf_arrival $driver]} continue
+        if {abs([dict get $leaf_arrival $driver] - $mean) > 20e-12} continue
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best $driver
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        set best $root
+    if {$best eq "NULL"} {
+        utl::error FLW 100 "no leaf of [$root getName] near the mean arrival for [[$pin getInst] getName]"
     }
-    $pin connect $best
-    puts [format "SRAM clock %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-        [expr {$best_distance / 1000.0}]]
+    set feed [[[$best getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setSourceType TIMING
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock %s from %s by %s, %.0f um from the leaf" [[$pin getInst] getName] [$feed getName] \
+        [$buffer getName] [expr {$best_distance / 1000.0}]]
+    incr index
 }
 
 # PORT BUDGETS AFTER THE TREE
@@ -102,7 +126,7 @@ save_stage 10_0_tree
 # flat timing at the top reads a few ps worse.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 50 -max_passes 6 -skip_last_gasp
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 20
 
 # LEGALIZATION
 detailed_placement

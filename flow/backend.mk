@@ -1,0 +1,64 @@
+# STAGE INPUTS
+INPUTS_10_cts := flow/cts.tcl flow/shift_hold.tcl flow/corners.tcl flow/figures.tcl flow/settings.tcl $(SDC)
+INPUTS_11_global_route := flow/global_route.tcl flow/corners.tcl flow/figures.tcl flow/settings.tcl $(SDC)
+INPUTS_12_detail_route := flow/detail_route.tcl flow/settings.tcl
+INPUTS_final := flow/finish.tcl flow/gds_check.py flow/settings.tcl
+INPUTS_13_eco := flow/eco.tcl flow/corners.tcl flow/figures.tcl flow/settings.tcl $(SDC)
+INPUTS_handoff := flow/handoff.tcl flow/corners.tcl flow/settings.tcl constraints/lappet_mbp_func.sdc
+
+PREVIOUS_10_cts := $(FLOW_DIR)/9_detail_place.sig
+PREVIOUS_11_global_route := $(FLOW_DIR)/10_cts.sig
+PREVIOUS_12_detail_route := $(FLOW_DIR)/11_global_route.sig
+PREVIOUS_final := $(FLOW_DIR)/12_detail_route.sig
+PREVIOUS_13_eco := $(FLOW_DIR)/final.sig
+PREVIOUS_handoff := $(FLOW_DIR)/13_eco.sig
+
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: cts global_route detail_route finish eco handoff layout-picture signoff
+
+# STAGES
+$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/10_cts.sig | $(FLOW_DIR)/9_detail_place.odb
+	$(call stage,10_cts,$(OPENROAD) flow/cts.tcl)
+	$(call stage,10_cts_shift,$(OPENROAD) flow/shift_hold.tcl)
+
+$(FLOW_DIR)/11_global_route.odb: $(FLOW_DIR)/11_global_route.sig | $(FLOW_DIR)/10_cts.odb
+	$(call stage,11_global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_DIR)/12_detail_route.odb: $(FLOW_DIR)/12_detail_route.sig | $(FLOW_DIR)/11_global_route.odb
+	$(call stage,12_detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# The first final views come from the routed database, and the ECO stage writes them again from 13_eco.odb.
+$(FLOW_DIR)/final.sig.done: $(FLOW_DIR)/final.sig | $(FLOW_DIR)/12_detail_route.odb
+	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
+	cp $(FLOW_DIR)/final.sig $@
+
+$(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.sig | $(FLOW_DIR)/final.sig.done
+	$(call stage,13_eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,finish_eco,FINISH_FROM=13_eco $(OPENROAD) flow/finish.tcl)
+
+$(FLOW_DIR)/handoff/lappet_mbp.lef: $(FLOW_DIR)/handoff.sig | $(FLOW_DIR)/13_eco.odb
+	$(call stage,handoff,$(OPENROAD) flow/handoff.tcl)
+	$(call stage,handoff_SS,HANDOFF_CORNER=SS $(OPENROAD) flow/handoff.tcl)
+	$(call stage,handoff_FF,HANDOFF_CORNER=FF $(OPENROAD) flow/handoff.tcl)
+	$(call stage,handoff_TT,HANDOFF_CORNER=TT $(OPENROAD) flow/handoff.tcl)
+
+cts: $(FLOW_DIR)/10_cts.odb
+global_route: $(FLOW_DIR)/11_global_route.odb
+detail_route: $(FLOW_DIR)/12_detail_route.odb
+finish: $(FLOW_DIR)/final.sig.done
+eco: $(FLOW_DIR)/13_eco.odb
+handoff: $(FLOW_DIR)/handoff/lappet_mbp.lef
+
+# LAYOUT PICTURE
+# runs/layout.png is generated from the final GDS by this target.
+layout-picture: $(FLOW_DIR)/13_eco.odb
+	klayout -zz -rd gds=$(FLOW_DIR)/final.gds -rd out=runs/layout.png -r flow/layout_picture.py
+
+# SIGN-OFF
+# Rebuilds every stage from the checkout to the ECO'd GDS and the hand-off views, then runs the whole sign-off
+# and the project's own checks.
+signoff: $(FLOW_DIR)/13_eco.odb handoff
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	@if $(MAKE) -n own-checks >/dev/null 2>&1; then $(MAKE) own-checks; else echo "own-checks: no such target"; exit 1; fi

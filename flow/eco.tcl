@@ -1,0 +1,89 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/figures.tcl
+read_both_corners
+read_db $flow_dir/final.odb
+set ::clock_tree_built 1
+read_constraints constraints/lappet_mbp_func.sdc
+set_wire_estimates
+set_mesh_resistance
+dont_use_cells
+set block [ord::get_db_block]
+
+# PARASITICS
+# The sign-off run's own extraction is used where it exists, so the repair sees the figures that sign-off judged.
+set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/lappet_mbp"}]
+if {[file exists $signoff_out/parasitics/slow.spef] && [file exists $signoff_out/parasitics/fast.spef]} {
+    read_spef -corner slow $signoff_out/parasitics/slow.spef
+    read_spef -corner fast $signoff_out/parasitics/fast.spef
+    puts "parasitics from $signoff_out"
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/13_eco_start.spef
+    read_spef -corner slow $flow_dir/13_eco_start.spef
+    read_spef -corner fast $flow_dir/13_eco_start.spef
+    puts "parasitics extracted in this session"
+}
+report_stage_figures 13_eco_start
+
+# STARTING STATE
+# Each cell's master and place are kept, so that only nets at new, resized or moved cells lose their wires.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 3
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# REROUTE
+set touched 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+puts "cells changed: [llength $changed], nets rerouted: $touched"
+global_route -end_incremental -congestion_report_file $flow_dir/13_eco_congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $flow_dir/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+save_stage 13_eco
+
+# FIGURES ON THE NEW ROUTING
+# The database is saved first, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/13_eco.spef
+read_spef -corner slow $flow_dir/13_eco.spef
+read_spef -corner fast $flow_dir/13_eco.spef
+report_stage_figures 13_eco

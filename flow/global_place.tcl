@@ -10,8 +10,102 @@ dont_use_cells
 set phy [lindex [instances_of d2d_tx_phy] 0]
 set_clock_latency -140 [get_pins -of_objects [get_cells [$phy getName]] -filter "name == clk"]
 
+# LEVEL-STORE ANCHORS
+# The placer packs the read mux and the update registers into the north band, away from the bank pins, which cost
+# the read mux 230 ps and the write 130 ps. Their cells are fixed beside the pins for global placement instead:
+# each bank's select flop and the gates that its read data drives in the bank's channel, next to the read pins, and
+# each half row's update registers above the middle of that half. They are released for legalization afterwards.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set banks [instances_of fakeram7_2048x39]
+set anchors {}
+
+proc anchor {inst x y} {
+    global dbu anchors
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend anchors $inst
+}
+
+# Read pins of each bank, and the side of the bank that faces its channel
+set read_pins {}
+set channel_side {}
+set bank_index 0
+foreach bank $banks {
+    set side [expr {[$bank getOrient] eq "MY" ? 1 : -1}]
+    foreach iterm [$bank getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        dict lappend read_pins $bank_index [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
+    }
+    dict set channel_side $bank_index $side
+    incr bank_index
+}
+
+# Gates on the read data sit 2 um into the channel, level with their pins. A gate that joins banks of two
+# channels would land over a macro and is left to the placer.
+set read_gates {}
+dict for {bank_index pins} $read_pins {
+    foreach pin $pins {
+        lassign $pin x y iterm
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            dict lappend read_gates $inst [list [expr {$x + 2.0 * [dict get $channel_side $bank_index]}] $y]
+        }
+    }
+}
+dict for {inst points} $read_gates {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 20.0} continue
+    anchor $inst [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}] $y
+}
+
+# Select flops, in the channel at the middle of their bank's read pins
+foreach inst [$block getInsts] {
+    if {![regexp {^u_level_store\.read_select\\?\[(\d+)\\?\]} [$inst getName] -> bank_index]} continue
+    set pins [dict get $read_pins $bank_index]
+    set ys [lmap pin $pins {lindex $pin 1}]
+    set x [expr {[lindex $pins 0 0] + 4.0 * [dict get $channel_side $bank_index]}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    anchor $inst [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}] $y
+}
+
+# Update registers of each half, in rows just above the middle of its eight banks
+set row_top [expr {[[[lindex $banks 0] getBBox] yMax] / double($dbu) + 2.0}]
+for {set half 0} {$half < 2} {incr half} {
+    set west [[[lindex $banks [expr {8 * $half}]] getBBox] xMin]
+    set east [[[lindex $banks [expr {8 * $half + 7}]] getBBox] xMax]
+    set middle [expr {($west + $east) / 2.0 / $dbu}]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^u_level_store\\.g_half\\\\?\\\[$half\\\\?\\\]\\." [$inst getName]] && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    set per_row 16
+    set pitch 1.5
+    set index 0
+    foreach inst [lsort -command compare_names $flops] {
+        set column [expr {$index % $per_row}]
+        set row [expr {$index / $per_row}]
+        anchor $inst [expr {$middle + ($column - $per_row / 2.0) * $pitch}] [expr {$row_top + $row * $row_height}]
+        incr index
+    }
+}
+puts "level-store anchors: [llength $anchors] cells, [dict size $read_gates] read gates"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach inst $anchors {
+    $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 source flow/stitch.tcl

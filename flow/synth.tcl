@@ -40,6 +40,11 @@ foreach lib $std_libs {
 read_slang --top lappet_mbp --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top lappet_mbp
 
+# Each pair of facing banks has its read words combined in its own channel. Keeping that net stops ABC from
+# pairing banks of different channels, whose gates could not be placed beside both.
+select -assert-count 1 {level_store$*/w:pair_read}
+setattr -set keep 1 {level_store$*/w:pair_read}
+
 # ELABORATE AND FLATTEN
 synth -top lappet_mbp -flatten -noabc
 opt -purge
@@ -60,6 +65,13 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
+
+# The level store is mapped first against a tighter target. Its update cone must leave about 250 ps of the cycle
+# for the wire to the farthest bank and the macro setup, which ABC does not see, and at the full period it maps the
+# 27-bit adder as a ripple chain of 19 MAJ cells (530 ps placed).
+set level_store_delay 300
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraint_file -D $level_store_delay a:src=*level_store.sv*
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
     -constr $constraint_file -D $::env(CLOCK_PERIOD_PS)
 

@@ -87,7 +87,9 @@ module level_store
   // READ MUX
   // A one-hot select is registered beside every bank and the read data is ORed towards each half's E7 register.
   // A binary select would have to reach all 624 mux inputs along the row within the read cycle.
+  // Banks 2n and 2n+1 face each other across one channel, so their words are combined there first.
   logic [15:0]      read_select;
+  logic [7:0][38:0] pair_read;
   logic [1:0][38:0] half_read;
 
   always_ff @(posedge clk) begin
@@ -98,8 +100,10 @@ module level_store
 
   always_comb begin
     half_read = '0;
-    for (int bank = 0; bank < 16; bank++) begin
-      half_read[bank / 8] = half_read[bank / 8] | (bank_rdata[bank] & {39{read_select[bank]}});
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_read[pair] = (bank_rdata[2 * pair] & {39{read_select[2 * pair]}})
+                      | (bank_rdata[2 * pair + 1] & {39{read_select[2 * pair + 1]}});
+      half_read[pair / 4] = half_read[pair / 4] | pair_read[pair];
     end
   end
 

@@ -1,8 +1,9 @@
 # OWN CHECKS
 # Targets that the sign-off command does not measure. Each prints what it measured and fails on a miss or a missing input.
 CHECKS_DIR := build/checks
-# The final database once it exists, the placed one before
-CHECK_DATABASE ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(FLOW_DIR)/9_detail_place.odb)
+# The database that the sign-off configuration names once it exists, the placed one before
+SIGNED_DATABASE := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["odb"])')
+CHECK_DATABASE ?= $(firstword $(wildcard $(SIGNED_DATABASE)) $(FLOW_DIR)/9_detail_place.odb)
 XCHECK_NETLIST ?= $(FLOW_DIR)/synth.v
 # The output folder of the sign-off target when it names one, else the command's default
 SIGNOFF_RUN ?= $(or $(SIGNOFF_OUT),build/signoff/lappet_mbp)

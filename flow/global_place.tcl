@@ -99,6 +99,21 @@ for {set half 0} {$half < 2} {incr half} {
         incr index
     }
 }
+# Moved-word register, above the middle of the row, where the two halves' read words meet
+set row_middle [expr {([[[lindex $banks 0] getBBox] xMin] + [[[lindex $banks end] getBBox] xMax]) / 2.0 / $dbu}]
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^e8_moved_word\\?\[} [$inst getName]]} {
+        lappend flops $inst
+    }
+}
+set index 0
+foreach inst [lsort -command compare_names $flops] {
+    set column [expr {$index % $per_row}]
+    set row [expr {$index / $per_row}]
+    anchor $inst [expr {$row_middle + ($column - $per_row / 2.0) * $pitch}] [expr {$row_top + $row * $row_height}]
+    incr index
+}
 puts "level-store anchors: [llength $anchors] cells, [dict size $read_gates] read gates"
 
 # GLOBAL PLACEMENT

@@ -65,7 +65,7 @@
       "+test=cases_b",
       "+test=random +seed=1",
       "+test=random +seed=8 +tick_low=236 +tick_high=276",
-      "+test=random +seed=9 +tick_low=470 +tick_high=511",
+      "+test=random +seed=9 +tick_low=470 +tick_high=511 +spacing_high=9",
       "+test=random +seed=10 +tick_low=0 +tick_high=511",
       "+test=clear_race +seed=2",
       "+test=resets +seed=3",

@@ -412,6 +412,8 @@ module lappet_mbp_tb;
 
   // RESETS SEEN BY THE CHECKER
   function automatic void on_reset_assert(int r);
+    if (verbose)
+      $display("edge %0d: core reset sampled low", r);
     reset_count++;
     reset_edge = r;
     init_done = 1'b0;
@@ -435,6 +437,8 @@ module lappet_mbp_tb;
 
   function automatic void on_reset_release(int rel);
     clear_run run;
+    if (verbose)
+      $display("edge %0d: core reset released", rel);
     release_edge = rel;
     model.reset();
     last_accept = NONE;
@@ -1470,14 +1474,16 @@ module lappet_mbp_tb;
 
   task automatic test_random();
     int slots [$] = '{2, 3};
-    int tick_low, tick_high;
+    int tick_low, tick_high, spacing_high;
     tick_low = 100;
     tick_high = 140;
+    spacing_high = 6;
+    void'($value$plusargs("spacing_high=%d", spacing_high));
     void'($value$plusargs("tick_low=%d", tick_low));
     void'($value$plusargs("tick_high=%d", tick_high));
     load_bases(slots, bases);
     fork
-      random_traffic(3000, slots, 3, 3, 6, tick_low, tick_high, 4);
+      random_traffic(3000, slots, 3, 3, spacing_high, tick_low, tick_high, 4);
       begin
         repeat (8) begin
           wait_ticks(rand_range(600, 1400));
@@ -1739,6 +1745,26 @@ module lappet_mbp_tb;
         end
       join
       base_probe(0);
+    end
+
+    // core reset in each cycle of a read of a loaded base; a read served after the reset sees it not loaded
+    for (int offset = 1; offset < 24; offset += 2) begin
+      int resets_before;
+      ctl_write(ADDR_BASE + 16'd0, bases[0] + 32'(offset));
+      wait_quiet();
+      resets_before = reset_count;
+      fork
+        begin
+          ctl_access(1'b0, ADDR_BASE + 16'd0, 32'd0, rdata, done);
+          if (done && reset_count != resets_before && init_done && rdata !== 32'd0)
+            fail($sformatf("read of BASE[0] in flight at a core reset, acknowledged after the initial clear, returned %08h",
+                           rdata));
+        end
+        begin
+          wait_ticks(offset);
+          core_reset(CORE_RESET_MIN);
+        end
+      join
     end
     check_registers();
   endtask

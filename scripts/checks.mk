@@ -1,5 +1,4 @@
 # OWN CHECKS
-# Targets that the sign-off command does not measure. Each prints what it measured and fails on a miss or a missing input.
 CHECKS_DIR := build/checks
 # The database that the sign-off configuration names once it exists, the placed one before
 SIGNED_DATABASE := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["odb"])')

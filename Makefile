@@ -16,7 +16,7 @@ SDC := constraints/lappet_mbp_func.sdc constraints/lappet_mbp_shift.sdc
 OPENROAD := openroad -no_init -exit
 
 .PHONY: all flow ci synth floorplan macros pins pdn taps scan global_place detail_place \
-	check-floorplan check-floorplan-faults early signoff-front signoff views clean-flow FORCE
+	check-floorplan check-floorplan-faults early signoff-front model-check views clean-flow FORCE
 
 all: flow
 
@@ -115,16 +115,20 @@ check-floorplan-faults: $(FLOW_DIR)/9_detail_place.odb
 early: $(FLOW_DIR)/9_detail_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/9_detail_place.odb
 
-signoff-front:
-	signoff run $(CONFIG) --only lock,design,bench
+SIGNOFF_JOBS ?= 12
 
-# SIGN-OFF
-# The clock tree, routing and final stages that write final.odb and final.gds are still to be added.
-signoff: $(FLOW_DIR)/final.odb
-	signoff run $(CONFIG)
+# Mutants run from the first bench that passed; coverage joins at RTL freeze.
+signoff-front:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/front
+
+# REFERENCE MODEL
+# The committed cases must be what the model writes, and the model's own checks must pass.
+model-check:
+	python3 model/test_mbp_model.py
+	python3 model/gen_cases.py --check
 
 # CI
-ci: signoff-front detail_place early check-floorplan check-floorplan-faults
+ci: model-check signoff-front detail_place early check-floorplan check-floorplan-faults
 
 # VIEWS
 views:

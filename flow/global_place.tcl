@@ -58,6 +58,7 @@ dict for {bank_index pins} $read_pins {
         }
     }
 }
+set read_anchored 0
 dict for {inst points} $read_gates {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
@@ -65,9 +66,11 @@ dict for {inst points} $read_gates {
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 20.0} continue
     anchor $inst [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}] $y
+    incr read_anchored
 }
 
 # Select flops, in the channel at the middle of their bank's read pins
+set selects 0
 foreach inst [$block getInsts] {
     if {![regexp {^u_level_store\.read_select\\?\[(\d+)\\?\]} [$inst getName] -> bank_index]} continue
     set pins [dict get $read_pins $bank_index]
@@ -75,46 +78,47 @@ foreach inst [$block getInsts] {
     set x [expr {[lindex $pins 0 0] + 4.0 * [dict get $channel_side $bank_index]}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
     anchor $inst [expr {$x - [[$inst getMaster] getWidth] / 2.0 / $dbu}] $y
+    incr selects
 }
 
-# Update registers of each half, in rows just above the middle of its eight banks
+# Registers in rows of 16 just above the bank row, centred on a given x
 set row_top [expr {[[[lindex $banks 0] getBBox] yMax] / double($dbu) + 2.0}]
-for {set half 0} {$half < 2} {incr half} {
-    set west [[[lindex $banks [expr {8 * $half}]] getBBox] xMin]
-    set east [[[lindex $banks [expr {8 * $half + 7}]] getBBox] xMax]
-    set middle [expr {($west + $east) / 2.0 / $dbu}]
+proc anchor_rows {pattern middle} {
+    global block row_top row_height
     set flops {}
     foreach inst [$block getInsts] {
-        if {[regexp "^u_level_store\\.g_half\\\\?\\\[$half\\\\?\\\]\\." [$inst getName]] && [regexp {^SDFH} [[$inst getMaster] getName]]} {
+        if {[regexp $pattern [$inst getName]] && [regexp {^SDFH} [[$inst getMaster] getName]]} {
             lappend flops $inst
         }
     }
-    set per_row 16
-    set pitch 1.5
     set index 0
     foreach inst [lsort -command compare_names $flops] {
-        set column [expr {$index % $per_row}]
-        set row [expr {$index / $per_row}]
-        anchor $inst [expr {$middle + ($column - $per_row / 2.0) * $pitch}] [expr {$row_top + $row * $row_height}]
+        set column [expr {$index % 16}]
+        set row [expr {$index / 16}]
+        anchor $inst [expr {$middle + ($column - 8) * 1.5}] [expr {$row_top + $row * $row_height}]
         incr index
     }
+    return $index
 }
-# Moved-word register, above the middle of the row, where the two halves' read words meet
+
+# Update registers of each half above the middle of its eight banks, and the moved-word register above the middle
+# of the row, where the two halves' read words meet
+set updates {}
+for {set half 0} {$half < 2} {incr half} {
+    set west [[[lindex $banks [expr {8 * $half}]] getBBox] xMin]
+    set east [[[lindex $banks [expr {8 * $half + 7}]] getBBox] xMax]
+    lappend updates [anchor_rows "^u_level_store\\.g_half\\\\?\\\[$half\\\\?\\\]\\." [expr {($west + $east) / 2.0 / $dbu}]]
+}
 set row_middle [expr {([[[lindex $banks 0] getBBox] xMin] + [[[lindex $banks end] getBBox] xMax]) / 2.0 / $dbu}]
-set flops {}
-foreach inst [$block getInsts] {
-    if {[regexp {^e8_moved_word\\?\[} [$inst getName]]} {
-        lappend flops $inst
-    }
+set moved [anchor_rows {^e8_moved_word\\?\[} $row_middle]
+
+# A renamed register or a read gate shared between channels would leave the anchors silently short
+if {$selects != 16 || $moved != 39 || 0 in $updates || $read_anchored != [dict size $read_gates]} {
+    utl::error FLW 80 "level-store anchors incomplete: $selects select flops, update registers $updates,\
+        $moved moved-word flops, $read_anchored of [dict size $read_gates] read gates"
 }
-set index 0
-foreach inst [lsort -command compare_names $flops] {
-    set column [expr {$index % $per_row}]
-    set row [expr {$index / $per_row}]
-    anchor $inst [expr {$row_middle + ($column - $per_row / 2.0) * $pitch}] [expr {$row_top + $row * $row_height}]
-    incr index
-}
-puts "level-store anchors: [llength $anchors] cells, [dict size $read_gates] read gates"
+puts "level-store anchors: $selects select flops, update registers $updates, $moved moved-word flops,\
+    $read_anchored read gates"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1

@@ -46,7 +46,9 @@ select -assert-count 1 {level_store$*/w:pair_read}
 setattr -set keep 1 {level_store$*/w:pair_read}
 
 # ELABORATE AND FLATTEN
-synth -top lappet_mbp -flatten -noabc
+# A register may not merge into a ROM read port, so the held control address keeps its own
+# flops and names in the control domain.
+synth -top lappet_mbp -flatten -noabc -nordff
 opt -purge
 
 # Register names follow the RTL, so equivalence and the scan step can find them.

@@ -249,8 +249,17 @@ middle of the row keeps the farthest bank within about 170 um. If that is
 still short, the E7 register and adder are duplicated, one copy over each half
 of the row.
 
+The read side works the other way round. Each facing pair of banks combines
+its two read words in the channel between them, so each channel holds the
+pair's 39 read gates and its two bank-select flops beside the read pins, at
+the bottom of the channel. The OR tree across the row then starts from eight
+pair words. The flow fixes those cells, the half-row update registers over the
+middle of each half and the moved-word register over the middle of the row
+before global placement, and releases them for legalization.
+
 Every fakeram input needs 50 ps of hold, so room is left beside the macros for
-hold buffers on about 600 inputs.
+hold buffers on about 600 inputs. The write pins and their hold buffers sit
+higher in each channel than the read gates.
 
 Clocks
 ------

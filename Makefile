@@ -128,7 +128,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # CI
-ci: model-check signoff-front detail_place early check-floorplan check-floorplan-faults
+ci: model-check signoff-front detail_place early check-floorplan check-floorplan-faults scan-flush reset-xcheck slvt-share
 
 # VIEWS
 views:

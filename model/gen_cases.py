@@ -331,8 +331,8 @@ def r1_row_images():
     return case
 
 
-def issue_three_inserts():
-    case = Case("issue_three_inserts", "three inserts three cycles apart on one half-row, then events that rank against them", 102)
+def s4_three_inserts():
+    case = Case("s4_three_inserts", "three inserts three cycles apart on one half-row, then events that rank against them", 102)
     slot = 5
     setup(case, [(slot, 70000)])
 
@@ -699,7 +699,7 @@ def random_few_rows():
 
 CASES = [
     r1_row_images,
-    issue_three_inserts,
+    s4_three_inserts,
     r3_clear_published,
     r5_moved_parity,
     r6_leftover,

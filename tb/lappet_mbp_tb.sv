@@ -1495,7 +1495,7 @@ module lappet_mbp_tb;
     check_registers();
   endtask
 
-  // Event helpers for directed tests
+  // Event routines for directed tests
   int next_at = 0;
 
   // Schedules ev at least `spacing` edges after the previous one, once the model has seen that one
@@ -2046,7 +2046,7 @@ module lappet_mbp_tb;
     pick_bases();
     power_on();
     case (test_name)
-      "cases_a":    test_cases('{"r1_row_images", "issue_three_inserts", "r3_clear_published", "r5_moved_parity",
+      "cases_a":    test_cases('{"r1_row_images", "s4_three_inserts", "r3_clear_published", "r5_moved_parity",
                                  "r6_leftover", "r8_late_change"});
       "cases_b":    test_cases('{"errors", "depth_sweep", "link_toggle", "random_few_rows"});
       "random":     test_random();

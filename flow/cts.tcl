@@ -7,6 +7,14 @@ read_constraints constraints/lappet_mbp_func.sdc
 set_wire_estimates
 dont_use_cells
 
+# NETS HELD BY CASE ANALYSIS
+# repair_design leaves alone every net that case analysis holds constant, so scan_en and the gates behind it
+# kept their placement fanout (4,585 loads on scan_en, 72 ns of slew). They are repaired with the case lifted.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAMs on the PHY's macro tree and clock them well before the registers that
 # feed them. Their clock pins are taken off here and hung on the register tree once it is built.

@@ -75,7 +75,7 @@ foreach inst $changed {
 }
 puts "cells changed: [llength $changed], nets rerouted: $touched"
 global_route -end_incremental -congestion_report_file $flow_dir/13_eco_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $flow_dir/13_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 save_stage 13_eco

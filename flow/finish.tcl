@@ -3,9 +3,13 @@ read_db $flow_dir/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) 
 set block [ord::get_db_block]
 
 # FILL
-# Every row is filled to its end so that the wells and implants run unbroken. Plain fillers only, because decap
-# cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every row is filled to its end, each gap with fillers of its neighbours' threshold voltage. Plain fillers only,
+# because decap cells placed after routing can break spacing to the wires.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with 5% OCV and
+27 ps of setup uncertainty, in the ``func`` mode. Placement runs use ideal
+clocks, so their hold column is empty. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place_01
+     - 554f950
+     - detailed placement
+     - -233.2
+     - -9,951
+     -
+     -
+     -
+     - 5,028
+     - place_01_first.rst
+   * - place_02
+     - 6ec52bb
+     - detailed placement
+     - +7.3
+     - 0
+     -
+     -
+     -
+     - 5,037
+     - place_02_level_store.rst
+   * - cts_01
+     - 6ec52bb
+     - clock tree
+     - -144.2
+     - -2,313
+     - +7.7 / -1.3
+     -
+     -
+     - 5,671
+     - cts_01.rst

@@ -29,7 +29,7 @@ Diagnosis
   -154 ps) carries six hold buffers ahead of its logic.
 - The held control address (``core_addr``, on ``ctl_clk``) reaches
   ``u_reg_block.target`` through about thirty hold buffers, 351 ps over the
-  889 ps maximum delay of the crossing. Those buffers come from hold repair
+  889 ps maximum delay of the crossing. Those buffers most likely come from hold repair
   in the ``shift`` mode, where both clocks are in phase but the ``ctl_clk``
   tree arrives about 380 ps before the ``clk`` tree.
 

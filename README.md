@@ -18,9 +18,10 @@ from the layout of the run named under it in runs/.
 
 The block is **not signed off**. The RTL, the specification, the reference
 model and the bench are complete, and the design is placed at 889 ps with
-positive slack at SS. The later stages (clock tree, routing, GDS) have run,
-but the full `signoff` run has not yet given SIGNOFF PASS. Every open item is
-listed in `signoff/pending` with its figure and reason. RTL freeze is not
+positive slack at SS. The clock tree has run and misses setup by 144 ps at SS.
+Routing, GDS and the full `signoff` run have not yet given a result, so no
+verdict exists for the layout, timing and deck checks. The project's own checks
+that wait for that run are listed in `signoff/pending`. RTL freeze is not
 declared yet.
 
 ## Targets and results
@@ -37,12 +38,21 @@ declared yet.
 | Scan | 16 balanced chains | 16 chains of 283 and 284 flops, 6 lockup latches, all flushed | `make scan-flush` on the placed design |
 | Coverage | 90% of lines and branches | 97.9% lines, 97.4% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | see signoff/pending | `signoff --only mutants` |
-| Static IR drop | 3% per rail, 2% at the PHY pins | not yet measured | pending |
-| PHY interface | setup and hold at SS and FF | not yet measured on the routed design | pending |
+| Core clock after the clock tree | WNS >= 0 | -144 ps at SS, hold +7.7 ps at SS and -1.3 ps at FF, before routing | runs/cts_01.rst |
+| PHY interface | setup and hold at SS and FF | +222 ps setup at SS, +34 ps hold at FF after the clock tree (flow estimate, not sign-off) | runs/cts_01.rst |
+| Static IR drop | 3% per rail, 2% at the PHY pins | not yet measured | signoff/pending |
 
 Every figure above names the run or the check that made it. Figures from
 SRAM views are estimates, because the fakeram macros have typical-only views
 (derated by 10%).
+
+`make ci` passed in a clean clone at commit 609b954 and later in 32 minutes on
+this machine while other runs shared it, over the 20 minutes aimed at; the
+mutants take about 17 of them.
+
+In the `func` mode the scan inputs carry no function, and the specification
+gives them no budget. The sign-off configuration gives them the event port's
+budget (0 to 355 ps against `clk`), which is an assumption of ours.
 
 The tick window stays at 512, the top of the accepted range. The synthesized
 design has about 33,000 logic cells, short of the 48,000 estimate, and a

@@ -141,3 +141,10 @@ include scripts/checks.mk
 
 # BACK END
 include flow/backend.mk
+
+# PLACEMENT PICTURE
+# runs/layout.png drawn from a placed database: macros grey, flops coloured by unit, other cells light grey.
+PICTURE_DB ?= $(FLOW_DIR)/10_cts.odb
+placement-picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt $(OPENROAD) flow/picture_boxes.tcl
+	python3 flow/layout_png.py $(FLOW_DIR)/picture_boxes.txt runs/layout.png

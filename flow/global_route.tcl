@@ -15,27 +15,59 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.20
 
-# SRAM PIN EDGES
-# The SRAM pins are 24 nm squares on M4 at the macro edge, off the M4 tracks, inside the macro's own M4 blockage.
-# Where the M5 supply straps over a bank lie within a micron of its pin edge, nets that the global router brought
-# over the macro on M5 or M6 could not be taken down to the pin inside the detailed router's window (DRT-0255
-# along banks 1, 3, 5 and 6). Signal routing is kept off a 3 um strip along every SRAM's pin edge on M5 to M7,
-# so each pin is reached along M4 from its channel. Blocking the whole macros instead left global routing in
-# overflow after 28 rounds.
+# SRAMS ON THE ROUTING TRACKS
+# The SRAM pins are 24 nm squares on M4 at the macro edge. With the macros as placed, every pin sits half a pitch
+# off the M4 tracks, and the detailed router found no way to the pins of four banks (DRT-0255). Each SRAM is
+# moved by less than one pitch so that its pins lie on an M4 track and under an M5 track, and the M4 to M5 vias of
+# its supply grid are moved with it.
 set block [ord::get_db_block]
-set strip 3000
+set m4_grid {}
+set m5_grid {}
+foreach grid [$block getTrackGrids] {
+    set name [[$grid getTechLayer] getName]
+    if {$name eq "M4"} {
+        set m4_grid [lmap index {0 2} {lindex [$grid getGridPatternY 0] $index}]
+    } elseif {$name eq "M5"} {
+        set m5_grid [lmap index {0 2} {lindex [$grid getGridPatternX 0] $index}]
+    }
+}
+proc snap_delta {value grid} {
+    lassign $grid origin step
+    set off [expr {($value - $origin) % $step}]
+    return [expr {$off > $step / 2 ? $step - $off : -$off}]
+}
 foreach inst [block_cells] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
     set pin [[$inst findITerm clk] getBBox]
-    if {abs([$pin xMin] - [$box xMin]) < abs([$pin xMax] - [$box xMax])} {
-        set edge [list [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
-    } else {
-        set edge [list [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]]
+    set dx [snap_delta [expr {([$pin xMin] + [$pin xMax]) / 2}] $m5_grid]
+    set dy [snap_delta [expr {([$pin yMin] + [$pin yMax]) / 2}] $m4_grid]
+    if {$dy < 0} {
+        set dy [expr {$dy + [lindex $m4_grid 1]}]
     }
-    foreach layer {M5 M6 M7} {
-        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$edge
+    set box [$inst getBBox]
+    set moved 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} continue
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getBlockVia] }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                if {$layers ne {M4 M5}} continue
+                lassign [$shape getViaXY] x y
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+                odb::dbSBox_create $swire $via $x [expr {$y + $dy}] [$shape getWireShapeType]
+                odb::dbSBox_destroy $shape
+                incr moved
+            }
+        }
     }
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+    puts [format "%s moved by %d, %d nm, %d supply vias with it" [$inst getName] $dx $dy $moved]
 }
 
 # GLOBAL ROUTE

@@ -48,3 +48,13 @@ clocks, so their hold column is empty. Area is standard-cell area without fill.
      -
      - 5,671
      - cts_01.rst
+   * - grt_01
+     - 3fb7d5b
+     - global route
+     - -115.3
+     - -869
+     - +13.5 / +9.4
+     - 0
+     -
+     - 5,775
+     - backend_first_pass.rst

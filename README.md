@@ -22,8 +22,9 @@ generator purple, output stage orange), other cells light grey.
 
 The block is **not signed off**. The RTL, the specification, the reference
 model and the bench are complete, and the design is placed at 889 ps with
-positive slack at SS. The clock tree has run and misses setup by 144 ps at SS.
-Routing, GDS and the full `signoff` run have not yet given a result, so no
+positive slack at SS. The clock tree and global routing have run, and setup
+misses by 115 ps at SS at global route. Detailed routing, GDS and the full
+`signoff` run have not yet given a result, so no
 verdict exists for the layout, timing and deck checks. The project's own checks
 that wait for that run are listed in `signoff/pending`. RTL freeze is not
 declared yet.
@@ -43,7 +44,8 @@ declared yet.
 | Coverage | 90% of lines and branches | 97.9% lines, 97.4% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | see signoff/pending | `signoff --only mutants` |
 | Core clock after the clock tree | WNS >= 0 | -144 ps at SS, hold +7.7 ps at SS and -1.3 ps at FF, before routing | runs/cts_01.rst |
-| PHY interface | setup and hold at SS and FF | +222 ps setup at SS, +34 ps hold at FF after the clock tree (flow estimate, not sign-off) | runs/cts_01.rst |
+| Core clock at global route | WNS >= 0, no overflow | -115 ps at SS (TNS -0.87 ns), hold +13.5 / +9.4 ps at SS / FF, no overflow | runs/backend_first_pass.rst, commit 3fb7d5b |
+| PHY interface | setup and hold at SS and FF | +182 ps setup at SS, +61 ps hold at FF at global route (flow estimate, not sign-off) | runs/backend_first_pass.rst |
 | Static IR drop | 3% per rail, 2% at the PHY pins | not yet measured | signoff/pending |
 
 Every figure above names the run or the check that made it. Figures from

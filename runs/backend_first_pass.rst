@@ -104,3 +104,23 @@ Figures
 
 Global routing had no overflow (7.40% of the derated resources used,
 616,000 um of wire). Utilization stayed at 54.3%.
+
+Detailed routing of this pass was still running when this record was
+written. Its first pass left 12,665 violations, most of them end-of-line
+keep-out and spacing on M2::
+
+    [INFO DRT-0199]   Number of violations = 12665.
+    eolKeepOut           0   5367      0    311      0    220      0     27      0     34      0     25
+
+Not run on this pass
+--------------------
+
+- Fill, the final views and the GDS check were not yet reached. The
+  finishing script was run once on an unrouted copy (1.7 million fillers,
+  GDS instances equal to the database's, 85,249 via instances).
+- The ECO stage, the hand-off views on a routed database and the full
+  sign-off run were not run. The hand-off script was run on the unrouted copy
+  only as far as the abstract LEF and the SDC, because extraction finds no
+  wires there.
+- Shift-mode hold was repaired (945 buffers at the clock tree) but not
+  measured after routing.

@@ -26,7 +26,11 @@ Clocks and resets
   control handshake's synchronizers and held fields.
 - The PHY's internal clock latency (140 ps) is reached by building the block's
   tree to arrive at the PHY's ``clk`` pin 140 ps early. The chip must not
-  balance the PHY's clock on its own.
+  balance the PHY's clock on its own. The data sheet gives one latency for
+  every corner while the tree's own latency shrinks at FF, so the pin is
+  reached 112 to 150 ps early at SS but only 35 to 77 ps early at FF (first
+  back-end pass, runs/backend_first_pass.rst). The PHY team should confirm
+  whether its internal latency also scales with the corner.
 - Each reset has a minimum low time (interface specification, Resets), and
   both clocks must run while either reset is low.
 

@@ -52,9 +52,9 @@ Every figure above names the run or the check that made it. Figures from
 SRAM views are estimates, because the fakeram macros have typical-only views
 (derated by 10%).
 
-`make ci` passed in a clean clone at commit 609b954 and later in 32 minutes on
+`make ci` passed in a clean clone at commits 609b954 and d9fd673, in 32 and 40 minutes on
 this machine while other runs shared it, over the 20 minutes aimed at; the
-mutants take about 17 of them.
+mutants take 17 to 25 of them.
 
 In the `func` mode the scan inputs carry no function, and the specification
 gives them no budget. The sign-off configuration gives them the event port's

@@ -101,10 +101,111 @@ foreach strap $phy_straps {
         -offset [expr {$centre - $core_x}]
 }
 
+# M9 OVER THE SMALL STORES
+# Each base and sequence store draws its whole current through the M8 pair over it, and the M9 straps of the core
+# grid that feed that pair stand up to 20 um from the bumps, so the drop along them puts the stores above 3%. Each
+# store therefore gets an M9 strap of each net over it, unless a core strap of that net already stands over the
+# macro. A strap takes the place nearest the macro's centre that keeps the same clearance as the PHY's straps from
+# every M9 strap of the other net and from any strap already taken. M9 carries only the supply, so the signal
+# layers are the same as without these straps.
+set m9_straps {}
+foreach net {VDD VSS} {
+    for {set k -1} {$k <= [expr {int([[[ord::get_db_block] getCoreArea] dx] / 21600) + 1}]} {incr k} {
+        lappend m9_straps [list [expr {[dict get $core_m9 $net] + 21.6 * $k}] $net]
+    }
+}
+foreach strap $phy_straps {
+    lappend m9_straps $strap
+}
+proc m9_clear {centre taken} {
+    upvar m9_clearance m9_clearance
+    foreach strap $taken {
+        if {abs([lindex $strap 0] - $centre) < $m9_clearance - 1e-6} {
+            return 0
+        }
+    }
+    return 1
+}
+set store_straps {}
+foreach store [instances_of fakeram_32x46] {
+    set box [$store getBBox]
+    set left [expr {[$box xMin] / 1000.0 + $m9_width / 2}]
+    set right [expr {[$box xMax] / 1000.0 - $m9_width / 2}]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set near {}
+    foreach strap [concat $m9_straps $store_straps] {
+        if {[lindex $strap 0] > $left - 10 && [lindex $strap 0] < $right + 10} {
+            lappend near $strap
+        }
+    }
+    set needed {}
+    foreach net {VDD VSS} {
+        set covered 0
+        foreach strap $near {
+            if {[lindex $strap 1] eq $net && [lindex $strap 0] >= $left && [lindex $strap 0] <= $right} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            lappend needed $net
+        }
+    }
+    # The best places lie at the macro's centre or edges, or at the clearance from a strap.
+    set places {}
+    foreach centre [concat $left $right $middle [lmap strap $near {expr {[lindex $strap 0] - $m9_clearance}}] \
+        [lmap strap $near {expr {[lindex $strap 0] + $m9_clearance}}]] {
+        set centre [expr {round($centre * 1000) / 1000.0}]
+        if {$centre >= $left - 1e-6 && $centre <= $right + 1e-6 && [m9_clear $centre $near]} {
+            lappend places $centre
+        }
+    }
+    set seconds $places
+    foreach first $places {
+        foreach centre [list [expr {$first - $m9_clearance}] [expr {$first + $m9_clearance}]] {
+            set centre [expr {round($centre * 1000) / 1000.0}]
+            if {$centre >= $left - 1e-6 && $centre <= $right + 1e-6 && [m9_clear $centre $near]} {
+                lappend seconds $centre
+            }
+        }
+    }
+    # The straps needed take the clear places nearest the centre that also clear each other.
+    set best ""
+    if {[llength $needed] == 1} {
+        foreach first $places {
+            set cost [expr {abs($first - $middle)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost [list $first [lindex $needed 0]]]
+            }
+        }
+    } elseif {[llength $needed] == 2} {
+        foreach first $places {
+            foreach second $seconds {
+                if {abs($first - $second) < $m9_clearance - 1e-6} continue
+                set cost [expr {abs($first - $middle) + abs($second - $middle)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost [list $first [lindex $needed 0]] [list $second [lindex $needed 1]]]
+                }
+            }
+        }
+    }
+    if {[llength $needed] && $best eq ""} {
+        utl::error FLW 32 "no room for the $needed M9 straps over [$store getName]"
+    }
+    foreach strap [lrange $best 1 end] {
+        lappend store_straps $strap
+    }
+}
+foreach strap $store_straps {
+    lassign $strap centre net
+    utl::info FLW 33 "$net M9 strap over a small store at x = $centre um"
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch 21.6 -number_of_straps 1 \
+        -offset [expr {$centre - $core_x}]
+}
+
 pdngen
 
-# PHY STRAPS IN PLACE
-foreach strap $phy_straps {
+# PHY AND STORE STRAPS IN PLACE
+foreach strap [concat $phy_straps $store_straps] {
     lassign $strap centre net
     set found 0
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -116,7 +217,7 @@ foreach strap $phy_straps {
         }
     }
     if {!$found} {
-        utl::error FLW 31 "pdngen left out the $net M9 strap over the PHY at $centre um"
+        utl::error FLW 31 "pdngen left out the $net M9 strap at $centre um"
     }
 }
 

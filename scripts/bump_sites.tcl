@@ -57,6 +57,31 @@ set clear_left [expr {[$phy xMin] - 4000 - $pad_half}]
 set clear_bottom [expr {[$phy yMin] - 4000 - $pad_half}]
 set clear_top [expr {[$phy yMax] + 4000 + $pad_half}]
 
+# STORE CELLS
+# A small store draws its whole current through the M8 pair over it. In the 43.2 um cell that holds a base or
+# sequence store, both core bumps move across to the store's centre, keeping their rows, and each feeds every strap
+# of its net under it, as the PHY's bumps do; the M9 straps over the store are among them.
+set stores {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_32x46"} {
+        set box [$inst getBBox]
+        lappend stores [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+if {[llength $stores] != 2} {
+    error "expected two fakeram_32x46 instances, found [llength $stores]"
+}
+proc store_in_cell {x y} {
+    upvar stores stores pitch pitch
+    foreach store $stores {
+        lassign $store store_x store_y
+        if {abs($store_x - $x) <= $pitch / 2 && abs($store_y - $y) <= $pitch / 2} {
+            return $store_x
+        }
+    }
+    return ""
+}
+
 # CORE BUMPS
 # One bump of each net in every 43.2 um cell, VSS half a cell above VDD, each on the nearest strap of its net.
 set handle [open $::env(OUTPUT) w]
@@ -68,6 +93,15 @@ foreach {net row_offset} {VDD 0.25 VSS 0.75} {
         set strap [list [lindex $strap 0] [lindex $strap 2] [lindex $strap 3]]
         for {set y [expr {round($pitch * $row_offset)}]} {$y < [$die yMax]} {incr y $pitch} {
             if {[lindex $strap 0] > $clear_left && $y > $clear_bottom && $y < $clear_top} continue
+            set store_x [store_in_cell $x $y]
+            if {$store_x ne ""} {
+                foreach under $column_straps {
+                    if {abs([lindex $under 0] - $store_x) <= $pad_half} {
+                        lappend lines {*}[feed $under $y]
+                    }
+                }
+                continue
+            }
             lappend lines {*}[feed $strap $y]
         }
     }

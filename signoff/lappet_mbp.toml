@@ -109,7 +109,9 @@ built = "$handoff/d2d_tx_phy_*.lib"
 # one VDD and one VSS bump in each 43.2 um cell of the die, each fed at three points 6 um apart along the M9 strap
 # of its net under it. The PHY has a field of its own, 16 um bumps in two columns 25 um apart and five rows 21.6 um
 # apart, centred on the PHY with the nets alternating, and each feeds every strap of its net under it at three
-# points. Core bumps within 4 um of the PHY give way to the field.
+# points. Core bumps within 4 um of the PHY give way to the field. In the cell that holds a base or sequence store,
+# the two core bumps stand over the store's centre and feed every strap of their net under them, including the M9
+# straps that the grid puts over each store.
 [power]
 sources.VDD = [
     ["M9", 31.280, 4.800],
@@ -127,6 +129,9 @@ sources.VDD = [
     ["M9", 31.280, 177.600],
     ["M9", 31.280, 183.600],
     ["M9", 31.280, 189.600],
+    ["M9", 38.880, 177.600],
+    ["M9", 38.880, 183.600],
+    ["M9", 38.880, 189.600],
     ["M9", 31.280, 220.800],
     ["M9", 31.280, 226.800],
     ["M9", 31.280, 232.800],
@@ -286,9 +291,12 @@ sources.VDD = [
     ["M9", 420.080, 134.400],
     ["M9", 420.080, 140.400],
     ["M9", 420.080, 146.400],
-    ["M9", 420.080, 177.600],
-    ["M9", 420.080, 183.600],
-    ["M9", 420.080, 189.600],
+    ["M9", 391.480, 177.600],
+    ["M9", 391.480, 183.600],
+    ["M9", 391.480, 189.600],
+    ["M9", 398.480, 177.600],
+    ["M9", 398.480, 183.600],
+    ["M9", 398.480, 189.600],
     ["M9", 420.080, 220.800],
     ["M9", 420.080, 226.800],
     ["M9", 420.080, 232.800],
@@ -348,9 +356,9 @@ sources.VSS = [
     ["M9", 28.080, 156.000],
     ["M9", 28.080, 162.000],
     ["M9", 28.080, 168.000],
-    ["M9", 28.080, 199.200],
-    ["M9", 28.080, 205.200],
-    ["M9", 28.080, 211.200],
+    ["M9", 35.080, 199.200],
+    ["M9", 35.080, 205.200],
+    ["M9", 35.080, 211.200],
     ["M9", 28.080, 242.400],
     ["M9", 28.080, 248.400],
     ["M9", 71.280, 26.400],
@@ -501,9 +509,9 @@ sources.VSS = [
     ["M9", 416.880, 156.000],
     ["M9", 416.880, 162.000],
     ["M9", 416.880, 168.000],
-    ["M9", 416.880, 199.200],
-    ["M9", 416.880, 205.200],
-    ["M9", 416.880, 211.200],
+    ["M9", 395.280, 199.200],
+    ["M9", 395.280, 205.200],
+    ["M9", 395.280, 211.200],
     ["M9", 416.880, 242.400],
     ["M9", 416.880, 248.400],
     ["M9", 460.080, 26.400],

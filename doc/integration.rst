@@ -274,12 +274,22 @@ sites below. The chip is asked to provide them.
   centre row has VDD in the west column and VSS in the east. Each bump feeds
   every M9 strap of its net under it at three points 6 um apart.
 - Core bumps within 4 um of the PHY give way to the PHY's field.
+- Small stores: in the 43.2 um cell that holds ``u_base_store`` or
+  ``u_sequence_store``, the cell's VDD and VSS bumps keep their rows (VDD at
+  y = 183.6 um, VSS at y = 205.2 um) and stand as near the store's centre as a
+  21.6 um bump pitch to every other bump allows: both at x = 36.640 um over
+  the base store, VDD at 398.480 um and VSS at 395.280 um by the sequence
+  store. Each feeds every M9 strap of its net under it, including the M9
+  straps over the store.
 
 Each PHY supply pin (M7) has an M8 strap of its own net beside its centre
 with a full V7 array at every crossing, and an M9 strap of its net above it
 unless a core M9 strap of that net is close enough. About 56 mA flows through
 the PHY's pins at 0.63 V, so the path from the bumps must stay near 0.2 ohm a
-rail. The point list is in the power section of the sign-off configuration,
+rail. Each 32x46 store draws about 7.4 mA through the M8 pair over it, so it
+gets an M9 strap of each net over it (VSS at x = 35.080 and VDD at 38.880 um
+over the base store, VDD at 391.480 um over the sequence store, where a core
+VSS strap already stands). The point list is in the power section of the sign-off configuration,
 written by ``scripts/bump_sites.tcl`` from the grid.
 
 PHY assumptions for the PHY team to confirm

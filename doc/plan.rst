@@ -449,7 +449,15 @@ M6 landing stays under the kit's 0.64 um limit on M6 width and every V7 keeps
 its M7 enclosure. The SRAMs get M5 straps of their own over their M4 pins, every
 1.35 um over the banks and bitmaps and eight pairs over each 32x46 store. The
 two stores stand on an M8 strap pair, so their current reaches the mesh
-directly. The PHY's M7 supply pins are fed from M8 straps of their own (2 um
+directly. At sign-off activity each store draws about 4.7 mW (7.4 mA), all of
+it through that pair, and the drop along the M9 straps from the nearest bumps
+(up to 20 um away) put the stores at 3.41% in the fifth full run. Each store
+therefore also gets a 1.6 um M9 strap of each net over it, unless a core
+strap of that net already stands over the macro, kept 2.2 um from the other
+net's straps like the PHY's, and the two core bumps of the 43.2 um cell that
+holds the store stand as near the store's centre as a 21.6 um bump pitch
+allows and feed every M9 strap of their net under them. M9 carries only the supply, so the signal layers do not
+change. The PHY's M7 supply pins are fed from M8 straps of their own (2 um
 wide) beside the pin centres, with a full V7 array at every crossing. About
 56 mA flows through those pins, so the path from the bumps must stay near
 0.2 ohm a rail. Each PHY supply pin therefore gets a 1.6 um M9 strap of its

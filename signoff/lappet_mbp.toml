@@ -110,8 +110,8 @@ built = "$handoff/d2d_tx_phy_*.lib"
 # of its net under it. The PHY has a field of its own, 16 um bumps in two columns 25 um apart and five rows 21.6 um
 # apart, centred on the PHY with the nets alternating, and each feeds every strap of its net under it at three
 # points. Core bumps within 4 um of the PHY give way to the field. In the cell that holds a base or sequence store,
-# the two core bumps stand over the store's centre and feed every strap of their net under them, including the M9
-# straps that the grid puts over each store.
+# the two core bumps keep their rows and stand as near the store's centre as a 21.6 um bump pitch allows, each
+# feeding every strap of its net under it, including the M9 straps that the grid puts over each store.
 [power]
 sources.VDD = [
     ["M9", 31.280, 4.800],

@@ -8,7 +8,7 @@ XCHECK_NETLIST ?= $(FLOW_DIR)/synth.v
 SIGNOFF_RUN ?= $(or $(SIGNOFF_OUT),build/signoff/lappet_mbp)
 OWN_CHECKS := scan-flush reset-xcheck slvt-share phy-ir phy-slack bench-figures
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults handoff-timing $(OWN_CHECKS)
 
 scan-flush: $(CHECK_DATABASE)
 	scripts/scan_flush $(CHECK_DATABASE) $(CHECKS_DIR)/scan_flush
@@ -27,6 +27,23 @@ phy-slack:
 
 bench-figures:
 	scripts/bench_figures.py $(SIGNOFF_RUN)
+
+# Worst slack of each mode at each corner read from the hand-off views alone, to compare with the sign-off's timing
+HANDOFF_DIR ?= $(FLOW_DIR)/handoff
+handoff-timing:
+	@mkdir -p $(CHECKS_DIR)/handoff_timing
+	@status=0; \
+	for corner in SS TT FF; do for mode in func shift; do \
+	    HANDOFF=$(HANDOFF_DIR) CORNER=$$corner MODE=$$mode OUTPUT=$(CHECKS_DIR)/handoff_timing/$$corner.$$mode.txt \
+	        sta -no_init -threads 2 -exit scripts/handoff_timing.tcl > $(CHECKS_DIR)/handoff_timing/$$corner.$$mode.log 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [[ $$status != 0 ]]; then tail -n 3 $(CHECKS_DIR)/handoff_timing/*.log; echo "handoff-timing failed"; exit 1; fi; \
+	{ echo "# Worst slack (ps) from the hand-off views in $(HANDOFF_DIR), written by scripts/handoff_timing.tcl"; \
+	  printf '%-6s %-6s %9s %9s\n' corner mode setup hold; \
+	  for corner in SS TT FF; do for mode in func shift; do cat $(CHECKS_DIR)/handoff_timing/$$corner.$$mode.txt; done; done; \
+	} > $(CHECKS_DIR)/handoff_timing.txt; \
+	cat $(CHECKS_DIR)/handoff_timing.txt
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:

@@ -8,10 +8,9 @@ sits inside the block at the east edge. These notes give what the chip team
 needs beyond the LAPPET-MBP interface specification, which remains the
 reference for behaviour at the ports.
 
-The figures below come from the final database of the fifth full run
-(runs/full_05.rst, commit e3789c8), the database of release 1.0. Its
-sign-off met every check but static IR drop at the two small stores (see
-Supply and bump sites). The pin and clock tables are generated from the
+The figures below come from the final database of the seventh full run
+(runs/full_07.rst, commit 708554e), the database of release 1.0, whose
+sign-off gave SIGNOFF PASS. The pin and clock tables are generated from the
 hand-off folder by ``make integration-tables``.
 
 Hand-off views
@@ -65,11 +64,12 @@ Notes on the views:
   libraries by wildcard, because every corner's library has its own name.
 - Sign-off picks the reference register at each corner alone, and the
   hand-off SDC picks one for all three corners, so port path slacks differ
-  by up to 1.7 ps. Read on the final database of the third full run, the
-  func SDC gave the same worst setup slack at SS (-76.3 ps) and a worst
-  hold slack of -7.1 ps at SS and -9.9 ps at FF, against -8.8 and -8.3 ps
-  with the block's own constraints. This comparison was not repeated on the
-  fifth run's database.
+  by up to 1.7 ps. ``make handoff-timing`` reads the hand-off views alone
+  (netlist, SPEF, SDC, the PHY's Liberty and the kit's Liberty). On the
+  seventh run's views it gives, in ps, func setup +0.5 / +146.7 / +185.4 and
+  hold +14.6 / +15.6 / +4.0 at SS / TT / FF, and shift hold +10.7 / +18.4 /
+  +10.3; sign-off gives +0.5 / +147.0 / +185.4, +14.6 / +15.8 / +4.0 and
+  +10.7 / +15.8 / +4.0 (runs/full_07.rst).
 - The SRAM views are typical only and are derated by 10% each way, so every
   timing figure through an SRAM is an estimate.
 
@@ -157,7 +157,7 @@ period. In shift the tester drives both at 5.0 ns in phase.
 
 The block's tree starts at the clock port, and the chip must not balance the
 block's registers or the PHY's clock on its own. The insertion delay at each
-port register group is given below. In the fifth full run sign-off found
+port register group is given below. In the seventh full run sign-off found
 every port register of ``clk`` within 41.8 ps of the registers' mean at SS,
 35.9 ps at TT and 32.7 ps at FF, against 44.5 ps, and the worst is
 ``st_link_up``.
@@ -189,7 +189,7 @@ Scan
 ----
 
 The block has full scan with 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. The fifth full run has 4,539 flops in chains of 283 and 284,
+``scan_out[i]``. The seventh full run has 4,539 flops in chains of 283 and 284,
 with five lockup latches where a chain passes from ``clk`` to ``ctl_clk``.
 
 .. list-table::
@@ -330,7 +330,7 @@ data-sheet figures for the PHY team to confirm.
      - Draw from the data sheet, the spread over the straps ours
    * - Bumps over the PHY
      - Ten 16 um bumps in two columns over the PHY (see Supply and bump
-       sites). With them the fifth run's analysis gives 1.60% VDD drop and
+       sites). With them the seventh run's analysis gives 1.60% VDD drop and
        1.81% VSS rise at the PHY, within its 2%. The analysis gives the PHY
        one value a net, so the drop along its straps is not seen
      - Ours, for the chip's bump plan
@@ -376,7 +376,7 @@ not state:
   (clock table above).
 - The clock reaches the PHY's ``clk`` pin earlier than the 140 ps lead that
   its Liberty asks for. The tree sets the pin 140 ps ahead of the registers'
-  mean at SS on placement estimates. On the fifth run's routed and extracted
+  mean at SS on placement estimates. On the seventh run's routed and extracted
   database it is 167.3 ps ahead at SS and 100.7 ps at FF, and the PHY's pins
   meet setup by 315.2 ps at SS and hold by 55.3 ps at FF (``make phy-slack``).
 - ``tx_valid`` low is an idle cycle that the PHY ignores, whatever

@@ -456,8 +456,10 @@ therefore also gets a 1.6 um M9 strap of each net over it, unless a core
 strap of that net already stands over the macro, kept 2.2 um from the other
 net's straps like the PHY's, and the two core bumps of the 43.2 um cell that
 holds the store stand as near the store's centre as a 21.6 um bump pitch
-allows and feed every M9 strap of their net under them. M9 carries only the supply, so the signal layers do not
-change. The PHY's M7 supply pins are fed from M8 straps of their own (2 um
+allows and feed every M9 strap of their net under them. M9 carries only the
+supply, so the signal layers do not change. In the seventh full run the
+stores fall to 13.9 mV VDD and 9.7 mV VSS, and the die's worst points are
+logic cells at 2.24% VDD and 2.36% VSS (runs/full_07.rst). The PHY's M7 supply pins are fed from M8 straps of their own (2 um
 wide) beside the pin centres, with a full V7 array at every crossing. About
 56 mA flows through those pins, so the path from the bumps must stay near
 0.2 ohm a rail. Each PHY supply pin therefore gets a 1.6 um M9 strap of its

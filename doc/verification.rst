@@ -352,7 +352,8 @@ runs, which agrees with the reasoning above. They stay listed as survivors.
 The hand-made copies have not been run against the reset cases added at
 commit 4c873a4. Sign-off's mutant run in the fifth full run (commit e3789c8,
 the same RTL and bench as 4c873a4) caught 28 of 30 and 17 of 20 in control
-logic, with the same five survivors.
+logic, with the same five survivors, and so did its run in the seventh full
+run (commit 708554e, the release).
 
 Gate-level readiness
 --------------------
@@ -380,7 +381,8 @@ final netlist was not run at that commit, because there was no routed database
 yet. In the fifth full run (commit e3789c8, the bench of commit 4c873a4 with
 its minimum-length power-on reset), gatesim ran all twelve runs on the
 synthesized and on the final netlist, each from three random starts and from
-all ones, and all 96 passed.
+all ones, and all 96 passed. The seventh full run (commit 708554e, the
+release, same RTL, bench and final netlist) passed the same 24 gatesim items.
 
 Not covered
 -----------

@@ -128,3 +128,23 @@ clocks, so their hold column is empty. Area is standard-cell area without fill.
      - 0 router
      - 5,641
      - full_06.rst
+   * - ir_01
+     - 5b86819
+     - static IR solves on full_05's final database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ir_01.rst
+   * - full_07
+     - 708554e
+     - sign-off, SIGNOFF PASS (routed, ECO, hand-off views)
+     - +0.5
+     - 0
+     - +14.6 / +4.0
+     - 0
+     - 0 router, 0 deck
+     - 5,613
+     - full_07.rst

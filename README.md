@@ -27,8 +27,12 @@ step by hand, gave **SIGNOFF PASS** (29 checks passed; frozen, antenna,
 levels, faults and record not applicable, with their reasons) and every own
 check passed (runs/full_07.rst). It wrote runs/signoff.csv, whose figures
 equal the committed file's. `signoff run signoff/lappet_mbp.toml --release`
-on a copy of that clone's final views is recorded in runs/full_07.rst
-(Release sign-off). The pending list is empty.
+on a copy of that clone's final views gave **SIGNOFF PASS** with 30 checks
+passed, the record check comparing all 17 figures with runs/signoff.csv
+(runs/full_07.rst, Release sign-off). The pending list is empty.
+
+The reset X check runs on the netlist only; its RTL half is not run, because
+Icarus cannot read `rtl/ingress.sv` (the check prints this).
 
 The one miss of the fifth run, static IR at the two 32x46 stores (3.41% VDD),
 was closed by an M9 strap of each net over each store and the two bumps of
@@ -44,6 +48,9 @@ Known weaknesses, none of them a sign-off miss:
   runs/full_06.rst), C3 (the stage figures give no TT clock slew) and C4 (no
   insertion delay target) stay open in doc/design_review.rst.
 - Five surviving mutants are listed in doc/verification.rst.
+- In shift at TT and FF the hand-off views read alone give more hold margin
+  (18.4 and 10.3 ps) than sign-off (15.8 and 4.0 ps); the cause was not
+  examined (runs/full_07.rst).
 
 ## Release 1.0
 

@@ -13,6 +13,38 @@ The figures below come from the final database of the seventh full run
 sign-off gave SIGNOFF PASS. The pin and clock tables are generated from the
 hand-off folder by ``make integration-tables``.
 
+Exit criteria
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Criterion
+     - Figure in the seventh full run (runs/full_07.rst, commit 708554e)
+     - Evidence
+   * - PHY interface
+     - ``tx_data`` and ``tx_valid`` meet setup by 315.2 ps at SS and hold by
+       55.3 ps at FF at the PHY pins; ``link_up`` into the core meets setup by
+       589.1 ps at SS and hold by 135.0 ps at FF; the lanes and ``d2d_fclk``
+       carry no constraint, with the reason in the SDC; the clock reaches the
+       PHY's clk pin 167.3 ps ahead of the registers' mean at SS and 100.7 ps
+       at FF, against the 140 ps of its Liberty
+     - sign-off slack, ``make phy-slack``, ``make handoff-timing``
+   * - Static IR
+     - 2.24% VDD drop and 2.36% VSS rise on the die (limit 3%), 1.60% and
+       1.81% at the PHY's supply pins (limit 2%), with the PHY's 35 mW and
+       every macro's draw
+     - sign-off ir, ``make phy-ir``
+   * - Sustained workload
+     - 374.95 M events/s at a fixed latency of 12 cycles, matching the
+       reference model, on the RTL and the final netlist; its activity gives
+       the power (215.2 mW) and the drop
+     - sign-off bench, gatesim, power and ir
+   * - Hand-over
+     - every view below built by ``make handoff`` from the final database;
+       the committed PHY views equal the built ones
+     - sign-off rebuilt, ``make handoff-timing``
+
 Hand-off views
 --------------
 
@@ -69,7 +101,8 @@ Notes on the views:
   seventh run's views it gives, in ps, func setup +0.5 / +146.7 / +185.4 and
   hold +14.6 / +15.6 / +4.0 at SS / TT / FF, and shift hold +10.7 / +18.4 /
   +10.3; sign-off gives +0.5 / +147.0 / +185.4, +14.6 / +15.8 / +4.0 and
-  +10.7 / +15.8 / +4.0 (runs/full_07.rst).
+  +10.7 / +15.8 / +4.0 (runs/full_07.rst). Through the PHY's ``link_up`` pin
+  it gives setup +589.1 ps at SS and hold +135.0 ps at FF.
 - The SRAM views are typical only and are derated by 10% each way, so every
   timing figure through an SRAM is an estimate.
 

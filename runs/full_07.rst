@@ -130,17 +130,19 @@ hold +55.3 ps at FF at the PHY pins) and the bench figures (12 cycles,
 Hand-off views read alone
 -------------------------
 
-``make handoff-timing`` on this run's hand-off folder (worst slack in ps):
+``make handoff-timing`` on this run's hand-off folder (worst slack in ps; the
+``lnk_`` columns are the paths from the PHY's ``link_up`` pin into the core, to
+``u_phy_tx.link_sampled``):
 
 ::
 
-    corner mode       setup      hold
-    SS     func         0.5      14.6
-    SS     shift      840.4      10.7
-    TT     func       146.7      15.6
-    TT     shift      854.6      18.4
-    FF     func       185.4       4.0
-    FF     shift      859.8      10.3
+    corner mode       setup      hold lnk_setup  lnk_hold
+    SS     func         0.5      14.6     589.1     135.0
+    SS     shift      840.4      10.7    4700.1     135.0
+    TT     func       146.7      15.6     616.1     136.7
+    TT     shift      854.6      18.4    4727.1     136.7
+    FF     func       185.4       4.0     630.7     135.0
+    FF     shift      859.8      10.3    4741.7     135.0
 
 Against the sign-off's figures: func at SS and FF and every setup figure of
 shift are equal to the tenth of a picosecond; func at TT gives 0.3 ps less

@@ -28,7 +28,8 @@ phy-slack:
 bench-figures:
 	scripts/bench_figures.py $(SIGNOFF_RUN)
 
-# Worst slack of each mode at each corner read from the hand-off views alone, to compare with the sign-off's timing
+# Worst slack of each mode at each corner, and through the PHY's link_up pin (lnk_*), read from the hand-off views
+# alone, to compare with the sign-off's timing
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 handoff-timing:
 	@mkdir -p $(CHECKS_DIR)/handoff_timing
@@ -40,7 +41,7 @@ handoff-timing:
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	if [[ $$status != 0 ]]; then tail -n 3 $(CHECKS_DIR)/handoff_timing/*.log; echo "handoff-timing failed"; exit 1; fi; \
 	{ echo "# Worst slack (ps) from the hand-off views in $(HANDOFF_DIR), written by scripts/handoff_timing.tcl"; \
-	  printf '%-6s %-6s %9s %9s\n' corner mode setup hold; \
+	  printf '%-6s %-6s %9s %9s %9s %9s\n' corner mode setup hold lnk_setup lnk_hold; \
 	  for corner in SS TT FF; do for mode in func shift; do cat $(CHECKS_DIR)/handoff_timing/$$corner.$$mode.txt; done; done; \
 	} > $(CHECKS_DIR)/handoff_timing.txt; \
 	cat $(CHECKS_DIR)/handoff_timing.txt

@@ -1,6 +1,6 @@
 # Reads the hand-off views as an integrator would (the block's netlist, the corner's SPEF, the mode's SDC, the PHY's
 # Liberty from the hand-off folder, and the kit's cell and SRAM Liberty) and writes the worst setup and hold slack
-# of one mode at one corner, in ps, as one line of OUTPUT. It is a comparison with the sign-off's timing, not a
+# of one mode at one corner, and of the paths from the PHY's link_up pin into the core, in ps, as one line of OUTPUT. It is a comparison with the sign-off's timing, not a
 # sign-off check: it fails only when a view can't be read or the SDC names an object that the netlist lacks.
 # Usage: HANDOFF=<folder> LIB_DIR=<kit Liberty> FLOW_HOME=<flow> CORNER=SS MODE=func OUTPUT=<file> sta -exit this
 set handoff $::env(HANDOFF)
@@ -32,6 +32,17 @@ if {[llength $unmatched]} {
 }
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set link_up [get_pins u_phy/link_up]
+if {[llength $link_up] != 1} {
+    error "no pin u_phy/link_up in the netlist"
+}
+foreach {check var} {max link_setup min link_hold} {
+    set paths [find_timing_paths -through $link_up -path_delay $check]
+    if {[llength $paths] == 0} {
+        error "no $check path through u_phy/link_up"
+    }
+    set $var [expr {[[lindex $paths 0] slack] * 1e12}]
+}
 set handle [open $::env(OUTPUT) w]
-puts $handle [format "%-6s %-6s %9.1f %9.1f" $corner $mode $setup $hold]
+puts $handle [format "%-6s %-6s %9.1f %9.1f %9.1f %9.1f" $corner $mode $setup $hold $link_setup $link_hold]
 close $handle

@@ -119,10 +119,11 @@ derived from the synthesis of the frozen RTL by flow/synth.tcl at commit
 | Scan | 16 balanced chains | 16 chains of 283 and 284 flops, 5 lockup latches, 4,539 flops flushed on the final netlist | `make scan-flush`, runs/full_07.rst, commit 708554e |
 | Coverage | 90% of lines and branches | 98.2% lines, 97.7% branches | sign-off coverage, runs/full_07.rst, commit 708554e |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; five survivors listed in doc/verification.rst | sign-off mutants, runs/full_07.rst, commit 708554e |
-| PHY interface | setup and hold at SS and FF | +315.2 ps setup at SS, +55.3 ps hold at FF at the PHY pins; the PHY's clk pin 167.3 ps ahead of the registers' mean at SS and 100.7 ps at FF, against the 140 ps of its Liberty | `make phy-slack`, flow figures after the ECO, runs/full_07.rst, commit 708554e |
+| PHY interface | setup and hold at SS and FF | `tx_data` and `tx_valid`: +315.2 ps setup at SS, +55.3 ps hold at FF at the PHY pins; `link_up` into the core: +589.1 ps setup at SS, +135.0 ps hold at FF; the PHY's clk pin 167.3 ps ahead of the registers' mean at SS and 100.7 ps at FF, against the 140 ps of its Liberty; the lanes and `d2d_fclk` are the only unconstrained pins, with their reasons in the SDC | `make phy-slack`, `make handoff-timing`, flow figures after the ECO, runs/full_07.rst, commit 708554e |
 | DRC and LVS | no error beyond a stock block's | DRC clean; LVS clean, the nine lane nets and 13 scan outputs included | sign-off drc and lvs, runs/full_07.rst, commit 708554e |
 | Static IR drop | 3% per rail, 2% at the PHY pins | 2.24% VDD (14.1 mV at `sram_clkbuf_17`), 2.36% VSS (14.9 mV at `clk_delay11677`); 1.60% VDD and 1.81% VSS at the PHY | sign-off ir and `make phy-ir`, runs/full_07.rst, commit 708554e |
 | Power | estimate | 215.2 mW at TT, 205.2 mW of it in the macros | sign-off power, runs/full_07.rst, commit 708554e |
+| Hand-over | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, standalone SDC of each mode | all built by `make handoff` from the final database; the committed PHY views equal what their generator builds (sign-off rebuilt, 4 of 4); the views read alone give the sign-off's slack to 0.3 ps in func | sign-off rebuilt, `make handoff-timing`, runs/full_07.rst, commit 708554e |
 
 Every figure above names the run or the check that made it. Figures from
 SRAM views are estimates, because the fakeram macros have typical-only views

@@ -46,7 +46,10 @@ Known weaknesses, none of them a sign-off miss:
 - The clock plan's review findings C1 (no leaf rebalance on routed
   parasitics that survives routing; the sixth run's attempt was taken out,
   runs/full_06.rst), C3 (the stage figures give no TT clock slew) and C4 (no
-  insertion delay target) stay open in doc/design_review.rst.
+  insertion delay target) stay open in doc/design_review.rst. The flow's
+  clock skew figure after the ECO, over every clock pin with the SRAM and
+  PHY feeds that run ahead on purpose, is 133.1 ps at SS; a register-leaf
+  skew against the 40 ps aim of the clock plan is not reported.
 - Five surviving mutants are listed in doc/verification.rst.
 - In shift at TT and FF the hand-off views read alone give more hold margin
   (18.4 and 10.3 ps) than sign-off (15.8 and 4.0 ps); the cause was not

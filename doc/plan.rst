@@ -362,8 +362,17 @@ free registers only coarsely and left about 100 ps of skew at the tree and
   leads and the ``ctl_clk`` root to the ``clk`` mean, and the design is
   routed again whole. Leaves are lifted only at the tree, where the leaf
   passes that follow can delay a lifted leaf that came out early, and only
-  below a buffer of the tree builder, so a lift never crosses a gate. The ECO
-  after detailed routing repairs data paths only.
+  below a buffer of the tree builder, so a lift never crosses a gate.
+- After the detailed route the balance is corrected once more on extracted
+  wires, by taking delay stages out and never adding any (the ECO's skew
+  stage, flow/eco_skew.tcl). Where the registers below a delay stage launch
+  a path with less than 15 ps of setup at SS and the paths they capture can
+  give up the stage's delay, the stage goes and its loads move to its input
+  net, at most one stage above any register and a leaf's own stage first.
+  No leaf is moved to more than 20 ps before the registers' mean, so the
+  register spread and the port offsets do not grow, and SRAM, PHY and port
+  branches keep their leads. Hold that the move takes is repaired with the
+  data paths in the ECO's shift and func sessions that follow.
 
 The insertion target follows from the spine. The farthest tap is 396 um of
 wire from the pin through six BUFx16f stages, which take 254 ps at SS on

@@ -31,15 +31,53 @@ global_route -start_incremental
 
 # SHIFT CELLS
 # The incremental global route sees only nets that change after it has started, so every pin of the shift
-# session's cells is connected again here. Without it their new nets stay without a route.
+# session's cells is connected again here. A net that the shift session made has neither wires nor guides, and
+# connecting it again did not bring it into the route: in a trial on the ninth run's database 17 of the 42 new
+# nets of the shift session's hold buffers were left without guides, and with this loop alone, before the repair,
+# all 42. Each such net is therefore made again after the route has started, as the scan output buffers' nets are
+# below, and takes its pins over from the old one.
+set renewed 0
 foreach name [dict keys $shift_cells] {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] eq "NULL" && ![llength [$net getGuides]]} {
+            set net_name [$net getName]
+            $net rename "${net_name}_shift"
+            set fresh [odb::dbNet_create $block $net_name]
+            foreach pin [$net getITerms] {
+                $pin disconnect
+                $pin connect $fresh
+            }
+            odb::dbNet_destroy $net
+            incr renewed
+            continue
+        }
         $iterm disconnect
         $iterm connect $net
     }
 }
+puts "shift session nets made again: $renewed"
+
+# SKEW NETS
+# The nets that took the loads of the skew stage's removed delay stages have no wires, and are connected again so
+# that the incremental route takes them.
+set skew_nets {}
+set handle [open $flow_dir/13_eco_skew.nets]
+foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 121 "skew net $name is not in the database"
+    }
+    lappend skew_nets $net
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+close $handle
+puts "skew nets to route: [llength $skew_nets]"
 
 # SCAN OUTPUT BUFFERS
 # buffer_ports leaves the scan outputs alone, because case analysis holds them at 0 in func mode, so each gets
@@ -81,15 +119,17 @@ foreach bterm [$block getBTerms] {
 # FUNC TIMING
 # The netlist edits above come ahead of the parasitics, because the estimator refuses a repair after edits that it
 # has not estimated (EST-0104), and estimating them again would replace the SPEF.
+drop_skew_nets
 read_routed_timing constraints/lappet_mbp_func.sdc
 report_stage_figures 13_eco_start
 
 # FUNC REPAIR
-# Hold is repaired with setup kept 15 ps clear, never at its cost. The 10 ps hold margin covers the new nets,
-# which are timed on placement estimates until they are routed and extracted.
+# Setup is repaired to 20 ps on the estimates: the ninth full run's repair to zero lost 10 ps once the changed nets
+# were routed. Hold is repaired with setup kept 15 ps clear, never at its cost. The 12 ps hold margin covers the new
+# nets, which are timed on placement estimates until they are routed and extracted (10 ps left 9.2 ps at FF).
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
-repair_timing -hold -setup_margin 15 -hold_margin 10 -max_buffer_percent 3
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 6 -skip_last_gasp
+repair_timing -hold -setup_margin 15 -hold_margin 12 -max_buffer_percent 3
 report_crossing_bounds
 report_stage_figures 13_eco_repair
 
@@ -141,6 +181,9 @@ foreach net [$block getNets] {
     }
 }
 puts "nets without wires or guides: [llength $unrouted] [lrange $unrouted 0 19]"
+if {[llength $unrouted]} {
+    utl::error FLW 124 "[llength $unrouted] nets have neither wires nor guides, and the detailed route would leave them open"
+}
 
 # ECO_STOP_BEFORE_ROUTE=1 saves the repaired database and ends the session ahead of the detailed route, which
 # needs about 21 GB, so that a repair can be judged on its own.
@@ -168,6 +211,18 @@ while 1 {
     }
     puts "route again without the wires of [$net getName], for $pin_name"
 }
+
+# The skew stage's emptied nets go now that the route is done.
+set handle [open $flow_dir/13_eco_skew.emptied]
+foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] || [llength [$net getBTerms]]} {
+        utl::error FLW 123 "emptied net $name is missing or connected again"
+    }
+    odb::dbNet_destroy $net
+}
+close $handle
 
 save_stage 13_eco
 

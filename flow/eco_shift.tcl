@@ -3,11 +3,12 @@ source flow/corners.tcl
 source flow/figures.tcl
 source flow/routed_timing.tcl
 read_both_corners
-read_db $flow_dir/final.odb
+read_db $flow_dir/13_eco_skew.odb
 set ::clock_tree_built 1
 set_wire_estimates
 set_mesh_resistance
 dont_use_cells
+drop_skew_nets
 read_routed_timing constraints/lappet_mbp_shift.sdc
 report_stage_figures 13_eco_shift_start
 
@@ -27,7 +28,7 @@ report_crossing_bounds
 # with its own.
 set before [cell_masters]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -setup_margin 15 -hold_margin 10 -max_buffer_percent 2
+repair_timing -hold -setup_margin 15 -hold_margin 12 -max_buffer_percent 2
 dont_use_cells
 report_crossing_bounds
 

@@ -21,6 +21,26 @@ if {![newer $slow_spef $layout] || ![newer $fast_spef $layout]} {
     }
 }
 
+# SKEW STAGE'S NETS
+# The skew stage moved clock loads to the input nets of the delay stages it took out, so those nets' routed
+# parasitics miss pins. Each session after it reads the SPEF without them, and times them on placement estimates.
+proc drop_skew_nets {} {
+    global flow_dir slow_spef fast_spef
+    set listed $flow_dir/13_eco_skew.nets
+    if {![file exists $listed]} {
+        utl::error FLW 122 "$listed is missing: the skew stage has not run"
+    }
+    if {[file size $listed] == 0} {
+        return
+    }
+    foreach scene {slow fast} {
+        set spef [set ${scene}_spef]
+        set copy $flow_dir/13_eco_skew_$scene.spef
+        exec python3 flow/spef_drop.py $spef $copy $listed
+        set ${scene}_spef $copy
+    }
+}
+
 # Nets that the repair makes or changes are estimated from placement, so the first estimate covers every net and
 # the SPEF then replaces it where it has the net. The SDC comes after the SPEF, because at_mean_arrival picks its
 # reference registers from the arrivals it sees: on estimated wires it chose ones 48.5 ps late at SS. The SPEF is

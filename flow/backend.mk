@@ -5,7 +5,7 @@ INPUTS_11_global_route := flow/global_route.tcl flow/clock_balance.tcl flow/corn
 	flow/clock_figures.tcl flow/settings.tcl $(SDC)
 INPUTS_12_detail_route := flow/detail_route.tcl flow/settings.tcl
 INPUTS_final := flow/finish.tcl flow/gds_check.py flow/settings.tcl
-INPUTS_13_eco := flow/eco_skew.tcl flow/spef_drop.py flow/eco.tcl flow/eco_shift.tcl flow/routed_timing.tcl flow/extract.tcl flow/corners.tcl flow/figures.tcl \
+INPUTS_13_eco := flow/eco_skew.tcl flow/spef_splice.py flow/eco.tcl flow/eco_shift.tcl flow/routed_timing.tcl flow/extract.tcl flow/corners.tcl flow/figures.tcl \
 	flow/clock_figures.tcl flow/settings.tcl $(SDC)
 INPUTS_handoff := flow/handoff.tcl flow/settings.tcl $(SDC) views/phy_views.py sim/d2d_tx_phy.sv
 

@@ -119,7 +119,7 @@ foreach bterm [$block getBTerms] {
 # FUNC TIMING
 # The netlist edits above come ahead of the parasitics, because the estimator refuses a repair after edits that it
 # has not estimated (EST-0104), and estimating them again would replace the SPEF.
-drop_skew_nets
+splice_skew_moves
 read_routed_timing constraints/lappet_mbp_func.sdc
 report_stage_figures 13_eco_start
 

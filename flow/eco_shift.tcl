@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 set_wire_estimates
 set_mesh_resistance
 dont_use_cells
-drop_skew_nets
+splice_skew_moves
 read_routed_timing constraints/lappet_mbp_shift.sdc
 report_stage_figures 13_eco_shift_start
 

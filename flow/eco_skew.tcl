@@ -89,6 +89,8 @@ foreach inst [$block getInsts] {
     set input [$inst findITerm A]
     set output [$inst findITerm Y]
     if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    # A stage with one load, so that the load takes the stage's place on the input net's routed parasitics.
+    if {[llength [[$output getNet] getITerms]] != 2 || [llength [[$output getNet] getBTerms]]} continue
     lassign [clock_sinks [$output getNet]] sinks other
     if {$other || ![llength $sinks]} continue
     # Worst setup and hold of the paths that the registers launch (their outputs) and capture (their data inputs).
@@ -144,12 +146,14 @@ foreach candidate $candidates {
 }
 
 # REMOVAL
-# Each chosen stage's loads move to its input net, whose wires are removed so that the ECO routes it again. The
-# nets are listed for the later sessions, which time them on placement estimates until they are routed.
+# Each chosen stage's load moves to its input net, whose wires are removed so that the ECO routes it again. The
+# moves are listed for the later sessions, which time the input net on its routed parasitics with the load in the
+# removed stage's place (flow/spef_splice.py) until it is routed again.
 set report [open $flow_dir/13_eco_skew.txt w]
 puts $report "# registers mean at SS [format %.1f [expr {$register_mean * 1e12}]] ps\nstage\tregisters\tlaunch_setup_ps\tcapture_setup_ps\tlaunch_hold_ps\tdelay_SS_ps\tdelay_FF_ps\tnet"
 set rerouted {}
 set emptied {}
+set moves {}
 foreach candidate $chosen {
     lassign $candidate name launch_setup count capture_setup launch_hold delay_slow delay_fast
     set inst [$block findInst $name]
@@ -157,16 +161,16 @@ foreach candidate $chosen {
     set output [$inst findITerm Y]
     set kept [$input getNet]
     set removed [$output getNet]
-    set loads {}
+    set load {}
     foreach iterm [$removed getITerms] {
         if {$iterm ne $output} {
-            lappend loads $iterm
+            set load $iterm
         }
     }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $kept
-    }
+    lappend moves [list [$kept getName] [$removed getName] $name A [[$load getInst] getName] \
+        [[$load getMTerm] getName] [[[$load getInst] getMaster] getName]]
+    $load disconnect
+    $load connect $kept
     foreach net [list $kept $removed] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -180,6 +184,11 @@ foreach candidate $chosen {
         [expr {$delay_fast * 1e12}] [$kept getName]]
 }
 close $report
+set handle [open $flow_dir/13_eco_skew.moves w]
+foreach move $moves {
+    puts $handle [join $move " "]
+}
+close $handle
 set handle [open $flow_dir/13_eco_skew.nets w]
 puts -nonewline $handle [join [lsort -unique $rerouted] \n]
 close $handle

@@ -21,12 +21,14 @@ if {![newer $slow_spef $layout] || ![newer $fast_spef $layout]} {
     }
 }
 
-# SKEW STAGE'S NETS
-# The skew stage moved clock loads to the input nets of the delay stages it took out, so those nets' routed
-# parasitics miss pins. Each session after it reads the SPEF without them, and times them on placement estimates.
-proc drop_skew_nets {} {
+# SKEW STAGE'S MOVES
+# The skew stage moved the load of each delay stage it took out to the stage's input net. Each session after it
+# reads a copy of the SPEF in which that net keeps its routed parasitics with the load at the removed stage's input
+# pin, and without the removed stage's net. Dropping those nets and timing them on placement estimates instead
+# moved the other leaves on them by up to 17 ps in a trial, which the repair then did not see.
+proc splice_skew_moves {} {
     global flow_dir slow_spef fast_spef
-    set listed $flow_dir/13_eco_skew.nets
+    set listed $flow_dir/13_eco_skew.moves
     if {![file exists $listed]} {
         utl::error FLW 122 "$listed is missing: the skew stage has not run"
     }
@@ -36,7 +38,7 @@ proc drop_skew_nets {} {
     foreach scene {slow fast} {
         set spef [set ${scene}_spef]
         set copy $flow_dir/13_eco_skew_$scene.spef
-        exec python3 flow/spef_drop.py $spef $copy $listed
+        exec python3 flow/spef_splice.py $spef $copy $listed
         set ${scene}_spef $copy
     }
 }

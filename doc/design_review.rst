@@ -193,10 +193,14 @@ released, covers them.
        the router takes the clock nets for clock nets (it had found none), and
        balances the leaves, SRAMs, PHY and ``ctl_clk`` root again on the
        routed estimate before timing repair. Every clock net above the
-       leaves carries the ``clock_spacing`` rule. A second balancing in the
-       ECO stays out (sixth full run)
+       leaves carries the ``clock_spacing`` rule. After the detailed route
+       the ECO's skew stage takes a delay stage out in front of each leaf
+       that launches with under 15 ps of setup at SS on extracted wires and
+       captures with room, and adds no delay anywhere (runs/eco_01.rst: 17
+       row leaves, flip-flop skew at SS 71.5 to 65.1 ps on the ninth run's
+       database)
      - clock figures at every stage from the tree on (``STAGE.clock``);
-       sign-off check clocks; runs/full_09.rst
+       sign-off check clocks; runs/full_09.rst, runs/eco_01.rst
    * - C2
      - The wide-leaf pass takes the four tap buffers for leaf buffers, since
        they drive the clock gates directly. Where a quarter's gates lie more

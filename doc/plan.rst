@@ -389,7 +389,10 @@ um above. In the ninth full run the mean was 457.6 ps after the tree, 497.5
 ps on the global-route estimate and 424.5 ps once routed and extracted, so
 the global-route estimate overstates the routed clock wires, and the balance
 made on it does not hold after the detailed route (the flip-flops spread
-over 36.9 ps on the estimate and 71.5 ps routed, runs/full_09.rst).
+over 36.9 ps on the estimate and 71.5 ps routed, runs/full_09.rst). On that
+run's routed database the ECO's skew stage took 17 delay stages out in front
+of late row leaves, and the spread fell to 65.1 ps with the mean at 422.3 ps
+(runs/eco_01.rst, trial D).
 
 The port budgets count from the mean arrival of all registers, so the port
 registers need no target of their own once the whole tree is balanced: the

@@ -198,3 +198,53 @@ clocks, so their hold column is empty. Area is standard-cell area without fill.
      - 0 router
      - 5,622
      - full_09.rst
+   * - eco_01 A
+     - ECO of the working tree before fde5bde on the ninth run's routed database
+     - ECO (17 nets left without guides)
+     - +3.2
+     - 0
+     - -0.1 / +1.6
+     - -
+     - 0 router
+     - 5,624
+     - eco_01.rst
+   * - eco_01 B
+     - ECO of fde5bde on the ninth run's routed database
+     - ECO
+     - +3.4
+     - 0
+     - +0.3 / +1.7
+     - -
+     - 0 router
+     - 5,624
+     - eco_01.rst
+   * - eco_01 C
+     - ECO of c6ed2de on the ninth run's routed database
+     - ECO
+     - -15.9
+     - -28
+     - +16.9 / +11.9
+     - -
+     - 0 router
+     - 5,625
+     - eco_01.rst
+   * - eco_01 D
+     - second ECO round of fbeee48 on trial C's result
+     - ECO, trial sign-off
+     - +16.7
+     - 0
+     - +17.0 / +12.0
+     - -
+     - 0 router
+     - 5,626
+     - eco_01.rst
+   * - full_10
+     - c6ed2de
+     - global route (stopped in the detailed route); the ninth run's figures
+     - +0.5
+     - 0
+     - +13.9 / +10.0
+     - 0
+     - -
+     - 5,607
+     - eco_01.rst

@@ -35,12 +35,23 @@ signoff/lappet_mbp.toml --release` on a copy of its final views gave **SIGNOFF
 PASS** with 30 checks passed (runs/full_07.rst). runs/signoff.csv is that
 run's.
 
-The flow on main after release 1.0 builds a new clock tree (next section),
-which is **not released**. Its ninth full run (runs/full_09.rst, commit
-c639619) lowered the insertion delay and the port-register offsets, but its
-ECO ended with setup at -9.8 ps at SS, where release 1.0 meets it by +0.5 ps,
-so no release 1.1 was made from it. The sign-off of that run was not
-finished, and `signoff/pending` lists the setup miss with its figure.
+The flow on main after release 1.0 builds a new clock tree and a new ECO
+(next section), which are **not released**. Its ninth full run
+(runs/full_09.rst, commit c639619) lowered the insertion delay and the
+port-register offsets, but its ECO ended with setup at -9.8 ps at SS, where
+release 1.0 meets it by +0.5 ps. The ECO was then rebuilt and tried on that
+run's detailed-routed database (runs/eco_01.rst): with the skew stage and a
+second round on its own extraction (commit fbeee48) it ended with setup
++16.7 ps and hold +16.8 / +15.2 / +12.0 ps at SS / TT / FF, and a sign-off
+run on that trial database passed every check but slack, which failed only
+on the pending row of the ninth run's setup miss; the row is now taken out.
+No full run of main's flow from a fresh clone has been made since, so there
+is no release 1.1, and `signoff/pending` is empty. A fresh clone of commit
+c6ed2de (the tenth full run, stopped in its detailed route) gave the ninth
+run's databases byte for byte up to the tree and its figures through the
+global route, so a full run of main should reach trial D's database; that
+full run, its `--record` sign-off and the `--release` run are what release
+1.1 still needs.
 
 The reset X check runs on the netlist only; its RTL half is not run, because
 Icarus cannot read `rtl/ingress.sv` (the check prints this).
@@ -52,7 +63,15 @@ Known weaknesses, none of them a sign-off miss:
 - The new tree balances on placement estimates and on the global-route
   estimate, and neither holds after the detailed route: the routed register
   mean is 73 ps below the global-route estimate, and the flip-flops spread
-  from 36.9 to 71.5 ps at SS (runs/full_09.rst).
+  from 36.9 to 71.5 ps at SS (runs/full_09.rst). The ECO's skew stage takes
+  that to 65.1 ps by removing delay stages only (runs/eco_01.rst).
+- Against release 1.0's sign-off, the ECO trial on the ninth run's database
+  holds 0.6 ps less at TT (+15.2 ps) and takes 0.24% more standard-cell area
+  and 0.16% more wire (runs/eco_01.rst).
+- The second ECO round's log counts no net whose wires it removed although
+  it changed 42 cells; every net had wires or guides before its detailed
+  route and sign-off's routing check passed, but the cause of the zero was
+  not found.
 - The flow's own shift sessions (flow/shift_hold.tcl, flow/eco_shift.tcl)
   read the kit's clock gate views, which drop the clock behind every gate
   with `scan_en` held high, so their shift hold repair sees 1,479 of the
@@ -64,9 +83,10 @@ Known weaknesses, none of them a sign-off miss:
 
 ## After release 1.0: the clock tree on spine levels (not released)
 
-The work below is on main from commit b3469a9 to c639619, with records and
-documents after it. `make signoff` at main builds it, and the ninth full run
-is its record. The RTL, the outline, the pin plan, the locked limits and the
+The work below is on main from commit b3469a9 to fbeee48, with records and
+documents after it. `make signoff` at main builds it. The ninth full run
+(c639619) is the record of the tree, and the ECO trials on its database
+(runs/eco_01.rst) of the ECO. The RTL, the outline, the pin plan, the locked limits and the
 testbench are those of release 1.0. What changed, all in the layout flow:
 
 - The clock tree hangs its branches on three levels of the spine. After the
@@ -95,35 +115,46 @@ testbench are those of release 1.0. What changed, all in the layout flow:
   Written again from release 1.0's database, the views give 15.6 and 4.0 ps.
 - CI runs the flow niced beside the sign-off front end, with the checks on
   the placed database side by side.
+- The ECO corrects the balance on extracted wires before it repairs
+  (flow/eco_skew.tcl): where the registers below a delay stage launch with
+  under 15 ps of setup at SS and capture with room, the stage goes and its
+  load moves to its input net, whose routed parasitics the ECO sessions keep
+  with the load in the stage's place (flow/spef_splice.py). The ECO repairs
+  setup to 20 ps and hold to 12 ps on its estimates, and repairs and routes
+  again on its own extraction when setup or hold is then under 10 ps
+  (flow/eco_again.tcl). The shift session's new nets are made again after
+  the incremental route starts, since reconnecting them had left some
+  without a route (runs/eco_01.rst).
 
 The stage-by-stage clock figures of the ninth run against release 1.0 are in
-runs/full_09.rst, and the tree trials that chose the design in
-runs/cts_04.rst. In short, at SS after the ECO: insertion delay 524.3 to
-424.5 ps, flip-flop skew 98.8 to 71.5 ps, port registers 41.8 to 23.6 ps in
-func and 55.7 to 38.2 ps in shift, hold at FF +4.0 to +9.2 ps, and setup +0.5
-to -9.8 ps (release 1.0 from sign-off, the ninth run from the flow's own
-extraction, which gave sign-off's figures in release 1.0).
+runs/full_09.rst, the tree trials that chose the design in runs/cts_04.rst,
+and the ECO trials in runs/eco_01.rst. In short, at SS after the ECO trial D
+on the ninth run's database, against release 1.0 (both from sign-off):
+insertion delay 524.3 to 422.3 ps, register skew 133.1 to 84.7 ps, port
+registers 55.7 to 36.5 ps, setup +0.5 to +16.7 ps, hold at FF +4.0 to
++12.0 ps, power 215.2 to 214.9 mW, static drop 2.36% to 2.20%.
 
 ### Targets of the clock work
 
 Each figure is at SS unless the row says otherwise, from the clock figures
-(`STAGE.clock`) and stage figures of the runs named. One full run of the
-new tree was made, so the misses below stand with that run's figure and what
-limits it.
+(`STAGE.clock`) and stage figures of the runs named; trial D is the ECO of
+commit fbeee48 on the ninth run's routed database, and its sign-off a trial
+(runs/eco_01.rst). One full run of the new tree was made, so the misses below
+stand with the best figure and what limits it.
 
-| Target | Release 1.0 | Ninth run (not released) | Met | What limits it |
-|---|---|---|---|---|
-| Insertion delay at global route, at most 400 ps | 582.2 ps | 497.5 ps (424.5 ps routed, after the ECO) | no | the spine reaches its taps in about 254 ps (0.64 ps/um over 396 um), and the global-route estimate is 73 ps above the routed figure |
-| Far fewer delay stages | 490 | 277 after the tree, 514 after the balance at global route | no | the balance at global route pads 223 leaves against that estimate |
-| Register-leaf skew after routing, at most 40 ps | 98.8 ps (133.1 with the lockup latches) | 71.5 ps (84.6) | no | balancing on estimates that the detailed route does not keep |
-| Port registers within 30 ps of the mean, every corner and mode | func 41.8 / 35.9 / 32.7 ps, shift 55.7 / 36.8 / 32.7 ps | func 23.6 / 18.1 / 15.2 ps, shift 38.2 / 22.2 / 15.2 ps | func yes, shift at SS no | as above |
-| Clock-pin slew at SS, at most 50 ps | 46.3 ps | 48.3 ps at register pins (84.8 ps at a split leaf buffer's input) | yes at the clock pins | |
-| Setup at SS in func, at least +10 ps | +0.5 ps | -9.8 ps | no | rank stage 1 and 2 paths with 92 ps of clock spread against them after the ECO's route |
-| Hold at SS, TT and FF in both modes, at least +10 ps | +14.6 / +15.8 / +4.0 ps func, +10.7 ps shift at SS | +10.0 / +13.7 / +9.2 ps at SS / TT / FF in both modes (`make handoff-timing` on its views); sign-off not finished | no | FF hold after the ECO's route |
-| Hand-off views agree with sign-off within 1 ps | shift hold 18.4 / 10.3 ps against 15.8 / 4.0 ps at TT / FF | written again from release 1.0's database: within 0.3 ps at every corner and mode | yes | |
-| Clock nets on a non-default rule, routed with priority | none; the router found no clock net | twice the spacing on M4 to M7 above the leaves; the global router takes the clock nets as clock nets | in part | double width is illegal in the kit's width tables, and neither router has a net priority |
-| CI about 20 minutes | 1,817 s | 1,676 s at commit bf62acd, niced beside the ninth run | no | the mutant build's 20-minute compile |
-| Clock tree picture | none | runs/clock_tree.png from the ninth run | yes | |
+| Target | Release 1.0 | Ninth run (not released) | ECO trial D (not released) | Met | What limits it |
+|---|---|---|---|---|---|
+| Insertion delay at global route, at most 400 ps | 582.2 ps | 497.5 ps (424.5 ps routed, after the ECO) | 422.3 ps routed, after the ECO | no | the spine reaches its taps in about 254 ps (0.64 ps/um over 396 um), and the global-route estimate is 73 ps above the routed figure |
+| Far fewer delay stages | 490 | 277 after the tree, 514 after the balance at global route | 497 | no | the balance at global route pads 223 leaves against that estimate |
+| Register-leaf skew after routing, at most 40 ps | 98.8 ps (133.1 with the lockup latches) | 71.5 ps (84.6) | 65.1 ps (84.7) | no | balancing on estimates that the detailed route does not keep; the ECO's skew stage only removes delay stages, one above any register |
+| Port registers within 30 ps of the mean, every corner and mode | func 41.8 / 35.9 / 32.7 ps, shift 55.7 / 36.8 / 32.7 ps | func 23.6 / 18.1 / 15.2 ps, shift 38.2 / 22.2 / 15.2 ps | func 21.9 / 16.8 / 16.3 ps, shift 36.5 / 20.9 / 16.3 ps | func yes, shift at SS no | `u_level_store.read_select[15]`, a port register in shift only, as above |
+| Clock-pin slew at SS, at most 50 ps | 46.3 ps | 48.3 ps at register pins (84.8 ps at a split leaf buffer's input) | 48.3 ps (84.8) | yes at the clock pins | |
+| Setup at SS in func, at least +10 ps | +0.5 ps | -9.8 ps | +16.7 ps (sign-off) | in the trial | rank counter paths launched 452 to 462 ps, captured 385 to 392 ps |
+| Hold at SS, TT and FF in both modes, at least +10 ps | +14.6 / +15.8 / +4.0 ps func, +10.7 ps shift at SS | +10.0 / +13.7 / +9.2 ps at SS / TT / FF in both modes (`make handoff-timing` on its views); sign-off not finished | +16.8 / +15.2 / +12.0 ps in both modes (sign-off) | in the trial | |
+| Hand-off views agree with sign-off within 1 ps | shift hold 18.4 / 10.3 ps against 15.8 / 4.0 ps at TT / FF | written again from release 1.0's database: within 0.3 ps at every corner and mode | within 0.3 ps at every corner and mode | yes | |
+| Clock nets on a non-default rule, routed with priority | none; the router found no clock net | twice the spacing on M4 to M7 above the leaves; the global router takes the clock nets as clock nets | as the ninth run | in part | double width is illegal in the kit's width tables, and neither router has a net priority |
+| CI about 20 minutes | 1,817 s | 1,676 s at commit bf62acd, niced beside the ninth run | - | no | the mutant build's 20-minute compile |
+| Clock tree picture | none | runs/clock_tree.png from the ninth run | - | yes | |
 
 ## Release 1.0
 

@@ -173,6 +173,13 @@ The row leaves that launch them stand about 30 to 40 ps after the registers'
 mean even with one delay stage out, and the skew stage takes out at most one
 stage above any register.
 
+Commit fbeee48 moved the first round's legalization and route into
+procedures that both rounds share (``flow/eco_route.tcl``). Its first round,
+run on the ninth run's database with ``ECO_STOP_BEFORE_ROUTE=1``, gave trial
+C's figures at the start and after the repair to the tenth of a picosecond,
+the same 208 changed cells and 209 nets without their wires, and no net
+without wires or guides; its detailed route was not run again.
+
 Release 1.0's figures above are from the same scripts on its databases
 (runs/full_09.rst), and its setup, hold and area are sign-off's. The tenth full
 run, a fresh clone of c6ed2de, gave the ninth run's databases byte for byte

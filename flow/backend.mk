@@ -6,7 +6,7 @@ INPUTS_11_global_route := flow/global_route.tcl flow/clock_balance.tcl flow/corn
 INPUTS_12_detail_route := flow/detail_route.tcl flow/settings.tcl
 INPUTS_final := flow/finish.tcl flow/gds_check.py flow/settings.tcl
 INPUTS_13_eco := flow/eco_skew.tcl flow/spef_splice.py flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl \
-	flow/eco_again.tcl flow/routed_timing.tcl flow/extract.tcl flow/corners.tcl flow/figures.tcl flow/clock_figures.tcl \
+	flow/eco_again.tcl flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/eco_trim_hold.tcl flow/routed_timing.tcl flow/extract.tcl flow/corners.tcl flow/figures.tcl flow/clock_figures.tcl \
 	flow/settings.tcl $(SDC)
 INPUTS_handoff := flow/handoff.tcl flow/settings.tcl $(SDC) views/phy_views.py sim/d2d_tx_phy.sv
 
@@ -48,6 +48,7 @@ $(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.sig | $(FLOW_DIR)/final.sig.done
 	$(call stage,13_eco_shift,$(OPENROAD) flow/eco_shift.tcl)
 	$(call stage,13_eco,$(OPENROAD) flow/eco.tcl)
 	$(call stage,13_eco_again,$(OPENROAD) flow/eco_again.tcl)
+	$(call stage,13_eco_trim,$(OPENROAD) flow/eco_trim.tcl)
 	$(call stage,finish_eco,FINISH_FROM=13_eco $(OPENROAD) flow/finish.tcl)
 	$(call clock_figures,13_eco,$(FLOW_DIR)/13_eco.spef)
 

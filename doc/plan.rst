@@ -418,6 +418,19 @@ not move). Shift hold is repaired after the tree and again in the ECO stage on
 extracted parasitics, because routing moves the two roots against each other
 by about 26 ps.
 
+The hold repair of the tree and global-route stages works against the skew of
+the tree as it then stands, and pads each path with the four-stage hold
+buffer HB4xp67. Once the routed tree is balanced, many of those paths keep
+far more hold than they need: on the database of ECO trial D, 2,517 of the
+2,677 hold buffers could go to a smaller size with the hold slack through
+them at 16 ps or more at SS, TT and FF in both modes. The ECO's last stage
+(flow/eco_trim.tcl) makes them smaller on the routed parasitics, which took
+the standard-cell area down by 93.1 um2 (1.7%) in that trial. The stage also
+slows the data path of any TT hold path under 16 ps by a threshold-voltage
+step, since the ECO's repairs time SS and FF only, and keeps its result only
+where area and routed wire do not grow and timing keeps its floors
+(runs/eco_02.rst, trial F).
+
 Resets
 ^^^^^^
 

@@ -2,11 +2,13 @@
 # Shared by the trim stage's shift session (flow/eco_trim_shift.tcl) and its func session (flow/eco_trim.tcl).
 #
 # The hold repair pads a path with HB4xp67, the hold buffer of four stages, also where the path needs only part
-# of its delay: in the ECO trial D database (runs/eco_01.rst) 2,778 of the 2,779 repair hold buffers were HB4xp67,
-# 0.102 um2 each, against 0.058 um2 for HB1xp67 of the same drive. Each hold buffer is tried at the smaller sizes,
-# smallest first, and takes the first at which the hold slack through its output stays at or above the floor at
-# every corner of the session and its setup slack at or above 10 ps; otherwise it keeps its size. The sizes of the
-# same drive and height differ only in width, so the cells are legalized and their nets routed again afterwards.
+# of its delay: in the database of ECO trial D (runs/eco_01.rst) all 2,677 hold buffers of the HB family were
+# HB4xp67, 0.102 um2 each, against 0.058 um2 for HB1xp67 of the same drive. Each hold buffer is tried at the
+# smaller sizes, smallest first, and takes the first at which the hold slack through its output stays at or above
+# the floor at every corner of the session and its setup slack at or above 10 ps; otherwise it keeps its size.
+# The sizes of the same drive and height differ only in width, so the cells are legalized and their nets routed
+# again afterwards. Only the paths through the buffer are judged: a smaller buffer loads its driver less, which
+# can take a little hold from the driver's other paths (trial F in runs/eco_02.rst: 12.0 to 11.1 ps at FF).
 
 # Floor of the hold slack, in ps, at every corner: above release 1.0's 15.8 ps at TT and the ECO's 12 ps margin.
 set trim_hold_floor 16.0

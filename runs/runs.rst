@@ -248,3 +248,23 @@ clocks, so their hold column is empty. Area is standard-cell area without fill.
      - -
      - 5,607
      - eco_01.rst
+   * - eco_02 E
+     - trim stage with the detour reroute only (not committed in this form) on trial D's result
+     - ECO trim (not kept: wire 518,201 to 518,208 um)
+     - +16.7
+     - 0
+     - +17.0 / +12.0
+     - -
+     - 0 router
+     - 5,626
+     - eco_02.rst
+   * - eco_02 F
+     - trim stage of 385ad3e on trial D's result
+     - ECO trim, trial sign-off
+     - +16.8
+     - 0
+     - +17.8 / +11.2
+     - -
+     - 0 router
+     - 5,533
+     - eco_02.rst

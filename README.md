@@ -42,16 +42,20 @@ port-register offsets, but its ECO ended with setup at -9.8 ps at SS, where
 release 1.0 meets it by +0.5 ps. The ECO was then rebuilt and tried on that
 run's detailed-routed database (runs/eco_01.rst): with the skew stage and a
 second round on its own extraction (commit fbeee48) it ended with setup
-+16.7 ps and hold +16.8 / +15.2 / +12.0 ps at SS / TT / FF, and a sign-off
-run on that trial database passed every check but slack, which failed only
-on the pending row of the ninth run's setup miss; the row is now taken out.
-No full run of main's flow from a fresh clone has been made since, so there
-is no release 1.1, and `signoff/pending` is empty. A fresh clone of commit
-c6ed2de (the tenth full run, stopped in its detailed route) gave the ninth
-run's databases byte for byte up to the tree and its figures through the
-global route, so a full run of main should reach trial D's database; that
-full run, its `--record` sign-off and the `--release` run are what release
-1.1 still needs.
++16.7 ps and hold +16.8 / +15.2 / +12.0 ps at SS / TT / FF in a trial
+sign-off, but with 0.6 ps less hold at TT, 0.24% more standard-cell area and
+0.16% more wire than release 1.0. A last ECO stage (flow/eco_trim.tcl,
+commit 385ad3e) then makes the hold buffers as small as their routed hold
+slack allows and slows the TT hold paths under 16 ps; tried on trial D's
+result (runs/eco_02.rst, trial F) it took the standard-cell area 1.7% under
+release 1.0's and the TT hold to +17.4 ps, but the routed wire stays above
+release 1.0's (518,177 against 517,470 um in a trial sign-off). No release is made that is worse than 1.0 on
+any sign-off figure, so there is no release 1.1: the wire length is the
+figure that keeps it back. No full run of main's flow from a fresh clone has
+reached the ECO since the ninth; the tenth (c6ed2de) gave the ninth run's
+databases byte for byte up to the tree and its figures through the global
+route before it was stopped, and full runs of commits 1626e43 and 385ad3e
+were stopped in their first stages to free the machine for the trials. `signoff/pending` is empty.
 
 The reset X check runs on the netlist only; its RTL half is not run, because
 Icarus cannot read `rtl/ingress.sv` (the check prints this).
@@ -66,8 +70,15 @@ Known weaknesses, none of them a sign-off miss:
   from 36.9 to 71.5 ps at SS (runs/full_09.rst). The ECO's skew stage takes
   that to 65.1 ps by removing delay stages only (runs/eco_01.rst).
 - Against release 1.0's sign-off, the ECO trial on the ninth run's database
-  holds 0.6 ps less at TT (+15.2 ps) and takes 0.24% more standard-cell area
-  and 0.16% more wire (runs/eco_01.rst).
+  with the trim stage (runs/eco_02.rst, trial F) takes 0.14% more
+  routed wire (518,177 against 517,470 um) and 0.77% more vias. The wire grows before the ECO, in the detailed route of the
+  new tree (+740 um on the flow's own count), on signal nets rather than
+  clock nets; the trim stage's reroute of detour nets does not shorten them
+  (trial E), and keeping the clock rule's spacing off M4 and M5 took only
+  143 um off at the detailed route (trial G).
+- The trim stage judges each hold buffer on the paths through it only; the
+  smaller buffers load their drivers less, and hold at FF fell from 12.0 to
+  11.1 ps in trial F on paths that no buffer change touched.
 - The second ECO round's log counts no net whose wires it removed although
   it changed 42 cells; every net had wires or guides before its detailed
   route and sign-off's routing check passed, but the cause of the zero was
@@ -83,7 +94,7 @@ Known weaknesses, none of them a sign-off miss:
 
 ## After release 1.0: the clock tree on spine levels (not released)
 
-The work below is on main from commit b3469a9 to fbeee48, with records and
+The work below is on main from commit b3469a9 to 385ad3e, with records and
 documents after it. `make signoff` at main builds it. The ninth full run
 (c639619) is the record of the tree, and the ECO trials on its database
 (runs/eco_01.rst) of the ECO. The RTL, the outline, the pin plan, the locked limits and the
@@ -125,33 +136,46 @@ testbench are those of release 1.0. What changed, all in the layout flow:
   (flow/eco_again.tcl). The shift session's new nets are made again after
   the incremental route starts, since reconnecting them had left some
   without a route (runs/eco_01.rst).
+- The ECO's last stage (flow/eco_trim.tcl, with flow/eco_trim_shift.tcl and
+  flow/eco_trim_hold.tcl) works on the routed result and its extraction, at
+  SS, TT and FF: each HB hold buffer takes the smallest size at which the
+  hold slack through it stays at 16 ps or more in shift and in func, any
+  func path with under 16 ps of hold at TT gets slower cells on its data path
+  by threshold-voltage steps, and two-pin nets that run more than 5 um past
+  their pins' half-perimeter are routed again. The result is kept only where
+  cell area and routed wire do not grow, setup and hold stay at their floors
+  and the router leaves no violation (runs/eco_02.rst).
 
 The stage-by-stage clock figures of the ninth run against release 1.0 are in
 runs/full_09.rst, the tree trials that chose the design in runs/cts_04.rst,
-and the ECO trials in runs/eco_01.rst. In short, at SS after the ECO trial D
+and the ECO trials in runs/eco_01.rst and runs/eco_02.rst. In short, at SS after the ECO trial D
 on the ninth run's database, against release 1.0 (both from sign-off):
 insertion delay 524.3 to 422.3 ps, register skew 133.1 to 84.7 ps, port
 registers 55.7 to 36.5 ps, setup +0.5 to +16.7 ps, hold at FF +4.0 to
-+12.0 ps, power 215.2 to 214.9 mW, static drop 2.36% to 2.20%.
++12.0 ps, power 215.2 to 214.9 mW, static drop 2.36% to 2.20%. With the
+trim stage (trial F, trial sign-off): cell area 5,613.4 to 5,533.9 um2, hold
+at SS / TT / FF +14.6 / +15.8 / +4.0 to +17.8 / +17.4 / +11.2 ps, power
+214.88 mW, and routed wire 517,470 to 518,177 um.
 
 ### Targets of the clock work
 
 Each figure is at SS unless the row says otherwise, from the clock figures
 (`STAGE.clock`) and stage figures of the runs named; trial D is the ECO of
 commit fbeee48 on the ninth run's routed database, and its sign-off a trial
-(runs/eco_01.rst). One full run of the new tree was made, so the misses below
+(runs/eco_01.rst); trial F is the trim stage of 385ad3e on trial D's result,
+with a trial sign-off (runs/eco_02.rst). One full run of the new tree was made, so the misses below
 stand with the best figure and what limits it.
 
-| Target | Release 1.0 | Ninth run (not released) | ECO trial D (not released) | Met | What limits it |
+| Target | Release 1.0 | Ninth run (not released) | ECO trial D / trial F with the trim stage (not released) | Met | What limits it |
 |---|---|---|---|---|---|
 | Insertion delay at global route, at most 400 ps | 582.2 ps | 497.5 ps (424.5 ps routed, after the ECO) | 422.3 ps routed, after the ECO | no | the spine reaches its taps in about 254 ps (0.64 ps/um over 396 um), and the global-route estimate is 73 ps above the routed figure |
 | Far fewer delay stages | 490 | 277 after the tree, 514 after the balance at global route | 497 | no | the balance at global route pads 223 leaves against that estimate |
 | Register-leaf skew after routing, at most 40 ps | 98.8 ps (133.1 with the lockup latches) | 71.5 ps (84.6) | 65.1 ps (84.7) | no | balancing on estimates that the detailed route does not keep; the ECO's skew stage only removes delay stages, one above any register |
 | Port registers within 30 ps of the mean, every corner and mode | func 41.8 / 35.9 / 32.7 ps, shift 55.7 / 36.8 / 32.7 ps | func 23.6 / 18.1 / 15.2 ps, shift 38.2 / 22.2 / 15.2 ps | func 21.9 / 16.8 / 16.3 ps, shift 36.5 / 20.9 / 16.3 ps | func yes, shift at SS no | `u_level_store.read_select[15]`, a port register in shift only, as above |
 | Clock-pin slew at SS, at most 50 ps | 46.3 ps | 48.3 ps at register pins (84.8 ps at a split leaf buffer's input) | 48.3 ps (84.8) | yes at the clock pins | |
-| Setup at SS in func, at least +10 ps | +0.5 ps | -9.8 ps | +16.7 ps (sign-off) | in the trial | rank counter paths launched 452 to 462 ps, captured 385 to 392 ps |
-| Hold at SS, TT and FF in both modes, at least +10 ps | +14.6 / +15.8 / +4.0 ps func, +10.7 ps shift at SS | +10.0 / +13.7 / +9.2 ps at SS / TT / FF in both modes (`make handoff-timing` on its views); sign-off not finished | +16.8 / +15.2 / +12.0 ps in both modes (sign-off) | in the trial | |
-| Hand-off views agree with sign-off within 1 ps | shift hold 18.4 / 10.3 ps against 15.8 / 4.0 ps at TT / FF | written again from release 1.0's database: within 0.3 ps at every corner and mode | within 0.3 ps at every corner and mode | yes | |
+| Setup at SS in func, at least +10 ps | +0.5 ps | -9.8 ps | +16.7 / +16.8 ps (sign-off) | in the trials | rank counter paths launched 452 to 462 ps, captured 385 to 392 ps |
+| Hold at SS, TT and FF in both modes, at least +10 ps | +14.6 / +15.8 / +4.0 ps func, +10.7 ps shift at SS | +10.0 / +13.7 / +9.2 ps at SS / TT / FF in both modes (`make handoff-timing` on its views); sign-off not finished | D: +16.8 / +15.2 / +12.0 ps in both modes; F: +17.8 / +17.4 / +11.2 ps func, +16.8 / +17.4 / +11.2 ps shift (sign-off) | in the trials | |
+| Hand-off views agree with sign-off within 1 ps | shift hold 18.4 / 10.3 ps against 15.8 / 4.0 ps at TT / FF | written again from release 1.0's database: within 0.3 ps at every corner and mode | within 0.3 ps (D) and 0.1 ps (F) at every corner and mode | yes | |
 | Clock nets on a non-default rule, routed with priority | none; the router found no clock net | twice the spacing on M4 to M7 above the leaves; the global router takes the clock nets as clock nets | as the ninth run | in part | double width is illegal in the kit's width tables, and neither router has a net priority |
 | CI about 20 minutes | 1,817 s | 1,676 s at commit bf62acd, niced beside the ninth run | - | no | the mutant build's 20-minute compile |
 | Clock tree picture | none | runs/clock_tree.png from the ninth run | - | yes | |

@@ -201,9 +201,9 @@ Resets
 ------
 
 Both resets are asserted low and asynchronously, and each is released
-through a synchronizer in its own clock domain. Both clocks must run while
-either reset is low. What each reset clears, and what the ports do in the
-first cycles after it, is given in the interface specification (Resets).
+through a synchronizer in its own clock domain. When each clock may stop,
+what each reset clears, and what the ports do in the first cycles after it,
+are given in the interface specification (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,8 @@ first cycles after it, is given in the interface specification (Resets).
      - 8 cycles of ``ctl_clk`` (32 ns)
 
 After ``rst_n`` rises the core runs its initial clear, which ends within
-2,400 cycles. Events sent before ``st_clear_busy`` is sampled low are ignored.
+2,400 cycles. Events captured before ``st_clear_busy`` is sampled low after
+it are ignored.
 
 Scan
 ----

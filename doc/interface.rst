@@ -170,8 +170,8 @@ stalls.
 An event is accepted unless one of the following holds, in which case it is
 ignored entirely (no record, and no effect on later spacing):
 
-- the core is in reset, or the initial clear after a core reset runs (see
-  Resets);
+- the core is in reset, or ``st_clear_busy`` has not yet been sampled low
+  after the initial clear that follows a core reset (see Core reset);
 - it is captured less than three edges after the E0 of the last accepted
   event. It is then dropped, counted in SPACING_DROPS and flagged in ERRORS.
 
@@ -380,26 +380,28 @@ Equivalently, an event of that slot is rejected with CLEARING exactly when
 ``st_clear_busy`` is sampled high at edge E0 + 2. Events captured before c are
 applied in full, and events captured at e or later see empty books.
 
-The clear sends one clear record for each cleared slot, launched between c and
-e + 12, in a cycle that no event record uses. A clear of all slots sends them
-in slot order. The clear record carries the slot's next report sequence at the
-point at which it is sent, so records of the slot sent before it have lower
-numbers and records sent after it have higher ones. While the link is down the
-clear record is dropped like any other.
+The clear sends one clear record for each cleared slot, launched between
+c + 13 and e + 12, in a cycle that no event record uses. A clear of all slots
+sends them in slot order. The clear record carries the slot's next report
+sequence at the point at which it is sent, so records of the slot sent before
+it have lower numbers and records sent after it have higher ones. While the
+link is down the clear record is dropped like any other.
 
 Only one clear runs at a time. A command that starts a clear while another
 runs waits, unacknowledged, until the running clear ends, and takes effect at
 e + 2 at the earliest, so ``st_clear_busy`` is low for at least one cycle
 between two clears. A clear of one slot ends within 400 cycles, and a clear of
-all slots within 2,600 cycles, when no event uses the level store in that
-time. Events of other slots delay it by at most
-the cycles in which they use the banks.
+all slots within 2,600 cycles, whatever events of the cleared slots arrive.
+Events of other slots delay it by at most three cycles each.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own clock domain. Both clocks must run while either reset is asserted.
+Outside reset, ``ctl_clk`` may stop while no transfer is in flight, and
+``clk`` while no event is in flight. A transfer waits while ``clk`` is
+stopped.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +422,9 @@ Core reset
 ^^^^^^^^^^
 
 From the fourth edge after ``rst_n`` falls at the latest, and until the
-initial clear ends, events are ignored and ``st_clear_busy`` is high. No event
-record is launched in that time. Every counter and ERRORS bit is 0
-when the reset ends.
+initial clear ends, ``st_clear_busy`` is high, and until ``st_clear_busy`` is
+sampled low after the initial clear, events are ignored. No event record is
+launched in that time. Every counter and ERRORS bit is 0 when the reset ends.
 
 After the release the core runs the initial clear. It writes every word of the
 level store and the bitmap to empty, marks every base as not loaded, sets
@@ -442,7 +444,8 @@ effect, because the initial clear resets every base.
 
 The core serves base loads and CLEAR commands only while no clear runs (see
 Clears), and every other access at once, so a base load issued during the
-initial clear is applied after it.
+initial clear is applied after it. A BASE read during the initial clear
+returns 0.
 
 Control reset
 ^^^^^^^^^^^^^
@@ -472,14 +475,15 @@ high at the edge after that starts the next transfer, so a requester may keep
 after ``ctl_ack``.
 
 Every transfer crosses into the core domain and back with a four-phase
-handshake. A transfer takes about eight ``ctl_clk`` cycles when the core can
-serve it at once.
+handshake. A transfer that the core can serve at once is acknowledged within
+eight ``ctl_clk`` cycles of the edge that starts it.
 
 Register map
 ^^^^^^^^^^^^
 
-Addresses are word addresses. Reads of other addresses return 0, writes to
-them and to read-only registers are acknowledged and have no effect.
+Addresses are word addresses. Reads of CLEAR, COUNTER_RESET and unmapped
+addresses return 0. Writes to unmapped addresses and to read-only registers
+are acknowledged and have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +507,8 @@ them and to read-only registers are acknowledged and have no effect.
    * - 0x0003
      - CLEAR
      - W
-     - Bit 8 set: clear all slots. Bit 8 clear: clear slot wdata[4:0]
+     - Bit 8 set: clear all slots. Bit 8 clear: clear slot wdata[4:0].
+       Other bits are ignored
    * - 0x0004
      - COUNTER_RESET
      - W
@@ -543,7 +548,11 @@ them and to read-only registers are acknowledged and have no effect.
        loaded and clears slot s. A read returns the stored base as read, or 0
        when not loaded
 
+Bits not listed read 0.
+
 Counters are 32 bits and wrap. They count clear records too, where they apply.
+Counters and ERRORS bits show an event's effects, its records' included, by
+edge E0 + 16, and ``st_error`` one edge later.
 
 .. list-table::
    :header-rows: 1

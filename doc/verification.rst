@@ -324,10 +324,11 @@ first made by hand in a copy of the RTL and run through all twelve runs.
      - Not visible within the specification. In the cycle of a moved-level
        read the other 15 banks pause their zeroing (and read an unused
        address), so a clear can end one cycle later for each such read of
-       another slot. The specification bounds a clear under events of other
-       slots only by the cycles in which they use the banks, and this cycle
-       is one of them. Catching it needs a tighter bound in the
-       specification, and a check of the clear's length against it.
+       another slot. The specification lets each event of another slot
+       delay a clear by up to three cycles, the cycles E6 to E8 in which it
+       uses the banks, and this cycle is one of them. Catching it needs a
+       tighter bound in the specification, and a check of the clear's length
+       against it.
    * - 94 ``reg_block``: ``base_rd_valid`` reset to 1
      - Not visible at the ports. After a core reset the sweep then reads the
        base store in cycles that no event uses, and the register block ignores
@@ -412,3 +413,7 @@ Not covered
   launches a record.
 - Resets shorter than their minimum lengths, and clocks stopped during a
   reset, are outside the specification and are not run.
+- Clocks stopped outside reset, which the specification allows while no
+  transfer or event is in flight, are not run.
+- The bound of eight ``ctl_clk`` cycles on an acknowledge is not checked. The
+  bench waits up to 4,000 cycles for each one.

@@ -132,7 +132,7 @@ model-check:
 # which g++ compiles in some 20 minutes on a single core. The flow and its checks run at a lower priority to keep
 # that compile from waiting for a core.
 CI_CHECKS := early check-floorplan check-floorplan-faults scan-flush reset-xcheck slvt-share
-ci: model-check signoff-front ci-flow
+ci: model-check layout-rules-faults signoff-front ci-flow
 
 ci-flow:
 	nice -n 10 $(MAKE) --no-print-directory --output-sync=target detail_place $(CI_CHECKS)

@@ -204,6 +204,72 @@ foreach strap $store_straps {
 
 pdngen
 
+# VIAS WITH CUTS OUTSIDE THEIR METAL
+# Where a strap ends within a cut's width of the far edge of a crossing strap, pdngen still puts a via array on the
+# sliver that the two share: its metal is as narrow as the overlap, and its full-size cuts stand out of it and out of
+# the strap (at the PHY's west edge, the core's VSS straps on M8 end 24 nm inside an M9 strap, and their V8 cuts are
+# 40 nm wide). A cut outside either metal breaks the kit's rule that each cut lies inside both. Every supply via whose
+# cuts are not inside its own metal on both layers is removed; the straps still cross elsewhere, and the
+# connectivity check below confirms that every part reaches the grid.
+# Whether any cut of a via lies outside its metal on either layer, and the number of its cuts
+proc via_cuts_outside {via} {
+    set cuts {}
+    set metals [dict create]
+    foreach shape [$via getBoxes] {
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[[$shape getTechLayer] getType] eq "CUT"} {
+            lappend cuts $rect
+        } else {
+            dict lappend metals [[$shape getTechLayer] getName] $rect
+        }
+    }
+    foreach cut $cuts {
+        lassign $cut left bottom right top
+        dict for {layer rects} $metals {
+            set covered 0
+            foreach rect $rects {
+                lassign $rect x0 y0 x1 y1
+                if {$left >= $x0 && $bottom >= $y0 && $right <= $x1 && $top <= $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                return [list 1 [llength $cuts]]
+            }
+        }
+    }
+    return [list 0 [llength $cuts]]
+}
+set outside_vias 0
+set outside_cuts 0
+set via_outside [dict create]
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            set name [$via getName]
+            if {![dict exists $via_outside $name]} {
+                dict set via_outside $name [via_cuts_outside $via]
+            }
+            lassign [dict get $via_outside $name] outside cut_count
+            if {$outside} {
+                lassign [$box getViaXY] x y
+                utl::info FLW 34 [format "removed the %s via %s at (%.3f, %.3f) um, %d cuts outside its metal" $net \
+                    $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] $cut_count]
+                incr outside_vias
+                incr outside_cuts $cut_count
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+}
+utl::info FLW 35 "supply vias removed for cuts outside their metal: $outside_vias ($outside_cuts cuts)"
+
 # PHY AND STORE STRAPS IN PLACE
 foreach strap [concat $phy_straps $store_straps] {
     lassign $strap centre net

@@ -6,9 +6,9 @@ CHECK_DATABASE ?= $(firstword $(wildcard $(SIGNED_DATABASE)) $(FLOW_DIR)/9_detai
 XCHECK_NETLIST ?= $(FLOW_DIR)/synth.v
 # The output folder of the sign-off target when it names one, else the command's default
 SIGNOFF_RUN ?= $(or $(SIGNOFF_OUT),build/signoff/lappet_mbp)
-OWN_CHECKS := scan-flush reset-xcheck slvt-share phy-ir phy-slack bench-figures
+OWN_CHECKS := scan-flush reset-xcheck slvt-share phy-ir phy-slack bench-figures layout-rules
 
-.PHONY: own-checks own-checks-faults handoff-timing $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults layout-rules-faults handoff-timing $(OWN_CHECKS)
 
 scan-flush: $(CHECK_DATABASE)
 	scripts/scan_flush $(CHECK_DATABASE) $(CHECKS_DIR)/scan_flush
@@ -27,6 +27,17 @@ phy-slack:
 
 bench-figures:
 	scripts/bench_figures.py $(SIGNOFF_RUN)
+
+# Cuts inside both metals and gaps at short edges, over the whole die of the signed GDS
+SIGNED_GDS := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(CONFIG)", "rb"))["files"]["gds"])')
+layout-rules: $(SIGNED_GDS)
+	@mkdir -p $(CHECKS_DIR)
+	klayout -b -rd gds=$(SIGNED_GDS) -rd top=lappet_mbp -rd report=$(CHECKS_DIR)/layout_rules.txt \
+	    -r scripts/layout_rules.py
+
+# The layout rules check must pass on a made-up good layout and fail on each damaged copy for its damage.
+layout-rules-faults:
+	scripts/layout_rules_faults $(CHECKS_DIR)/layout_rules_faults
 
 # Worst slack of each mode at each corner, and through the PHY's link_up pin (lnk_*), read from the hand-off views
 # alone, to compare with the sign-off's timing

@@ -510,7 +510,12 @@ Power
 
 M1 and M2 carry the standard-cell rails. M8 and M9 carry the mesh, joined to
 the rails by sparse M5 straps (10.8 um pitch) and via stacks, and to the
-SRAMs' M4 pins. Each stack from M5 to M8 has at most eight rows of cuts, so its
+SRAMs' M4 pins. The two M5 straps of a pair stand 0.216 um apart (six M3
+pitches), so that the M3 landings of both nets' stacks from M2 to M5 sit alike
+on the M3 tracks: the track beside one end of a landing is too close for the
+router to use, and a wire on the track beside the other end stands 27 nm from
+it, where the design rule manual asks 25 nm between an edge of 36 nm or less
+and the side of a wire. Each stack from M5 to M8 has at most eight rows of cuts, so its
 M6 landing stays under the kit's 0.64 um limit on M6 width and every V7 keeps
 its M7 enclosure. The SRAMs get M5 straps of their own over their M4 pins, every
 1.35 um over the banks and bitmaps and eight pairs over each 32x46 store. The
@@ -534,6 +539,15 @@ enough, and the chip is asked for a field of ten 16 um bumps over the PHY, in
 two columns 25 um apart and five rows 21.6 um apart with the nets
 alternating. The core's bumps, one of each net in every 43.2 um cell, give
 way within 4 um of the PHY. Signals use M1 to M7.
+
+Where a strap ends within a cut's width of the far edge of a crossing strap,
+pdngen still puts a via array on the sliver that the two share, with metal as
+narrow as the overlap and cuts of full size that stand out of it. The grid
+stage removes every supply via whose cuts do not lie inside its own metal on
+both layers: at the PHY's west edge the core's VSS straps on M8 end 24 nm
+inside the M9 strap there, and their six V8 arrays (84 cuts) are removed
+(flow/pdn.tcl). Those straps still meet the M9 mesh at every other crossing,
+and the grid's connectivity check passes after the removal.
 
 .. list-table::
    :header-rows: 1

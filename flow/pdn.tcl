@@ -9,10 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails under the rows, sparse M5 straps, and a mesh on M8 and M9 that only the supply uses.
+# The M5 straps of a pair stand 0.216 um apart, six M3 pitches, so that the M3 landings of both nets' stacks from M2
+# to M5 (0.09 um wide, with edges of 28 and 34 nm at their ends) sit alike on the M3 tracks: the track beside one end
+# is too close to be used, and the wire on the track beside the other end is 27 nm away. The design rule manual asks
+# 25 nm between an edge of 36 nm or less and the side of a wire, which the router does not know.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}

@@ -52,10 +52,10 @@ def short_edge_rules(layer):
 
 
 def regions(layout, top, layer_info):
-    """Merged metal of the whole die, and of the kit's cells alone, on one layer"""
+    """Merged metal of the whole die, of the kit's cells alone and of the vias alone, on one layer"""
     index = layout.find_layer(*layer_info)
     if index is None:
-        return pya.Region(), pya.Region()
+        return pya.Region(), pya.Region(), pya.Region()
     whole = pya.Region(top.begin_shapes_rec(index))
     whole.merge()
     # Vias are cells of their own in the GDS; every other cell under the top is a standard cell or a macro.
@@ -66,7 +66,11 @@ def regions(layout, top, layer_info):
     iterator.select_cells(cells)
     kit = pya.Region(iterator)
     kit.merge()
-    return whole, kit
+    iterator = top.begin_shapes_rec(index)
+    iterator.unselect_all_cells()
+    iterator.select_cells([child for child in top.each_child_cell() if child not in cells])
+    vias = pya.Region(iterator)
+    return whole, kit, vias
 
 
 def gaps(region, rules, dbu):
@@ -115,8 +119,9 @@ def main():
     lines.append(f"# Whole-die layout rules on {gds}, cell {top}, written by scripts/layout_rules.py")
     metal = {}
     kit = {}
+    vias = {}
     for layer, info in LAYERS.items():
-        metal[layer], kit[layer] = regions(layout, cell, info)
+        metal[layer], kit[layer], vias[layer] = regions(layout, cell, info)
     if metal["M1"].is_empty() or metal["M2"].is_empty():
         fail(f"{gds}: no M1 or M2 shapes; not a layout of this design")
 
@@ -133,7 +138,7 @@ def main():
         count = outside.count()
         total_cuts += cuts.count()
         lines.append(f"{cut_layer}.AUX.1 cuts {cuts.count()} outside metal {count}")
-        for polygon in list(outside.each())[:PLACES]:
+        for polygon in outside.each():
             box = polygon.bbox()
             lines.append(f"    at ({box.center().x * dbu:.3f}, {box.center().y * dbu:.3f}) um")
         failed |= count > 0
@@ -150,17 +155,35 @@ def main():
         for rule, _, _ in rules:
             own = sorted((key, value) for key, value in found.items() if key[0] == rule and key not in kit_found)
             kit_only = sum(1 for key in found if key[0] == rule and key in kit_found)
-            lines.append(f"{layer}.{rule} gaps {len(own)} (inside the kit's cells alone, not counted: {kit_only})")
-            for key, (gap, a, b) in own[:PLACES]:
+            # A gap whose marker touches the metal of a via cell lies at a via's landing.
+            markers = pya.Region()
+            markers.merged_semantics = False
+            for key, _ in own:
+                markers.insert(pya.Box(*key[3:]).enlarged(1, 1))
+            at_vias = markers.interacting(vias[layer]).count() if own else 0
+            kit_cells = markers.interacting(kit[layer]).count() if own else 0
+            lines.append(f"{layer}.{rule} gaps {len(own)} (at a via's landing {at_vias}, touching the kit's cells "
+                         f"{kit_cells}; inside the kit's cells alone, not counted: {kit_only})")
+            for key, (gap, a, b) in own:
                 lines.append(f"    at ({key[1] * dbu:.3f}, {key[2] * dbu:.3f}) um: "
                              f"{gap:.1f} nm between edges of {a:.0f} and {b:.0f} nm")
             failed |= len(own) > 0
 
     lines.append("FAIL" if failed else "PASS: no cut outside its metal and no gap at a short edge")
-    text = "\n".join(lines) + "\n"
     with open(report, "w") as handle:
-        handle.write(text)
-    print(text, end="")
+        handle.write("\n".join(lines) + "\n")
+    # The report holds every place, the log the first ones of each rule.
+    places = 0
+    for line in lines:
+        if not line.startswith("    at"):
+            if places > PLACES:
+                print(f"    and {places - PLACES} more places in {report}")
+            places = 0
+            print(line)
+            continue
+        places += 1
+        if places <= PLACES:
+            print(line)
     if failed:
         sys.exit(1)
 

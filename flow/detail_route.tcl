@@ -3,7 +3,7 @@ read_db $flow_dir/11_global_route.odb
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
+detailed_route {*}$via_in_pin \
     -output_drc $flow_dir/12_detail_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 

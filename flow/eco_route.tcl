@@ -29,7 +29,7 @@ proc eco_legalize {before} {
 # The nets of the changed cells lose their wires and are routed again. STAGE names the congestion and DRC reports
 # and the database that ECO_STOP_BEFORE_ROUTE=1 saves ahead of the detailed route.
 proc eco_reroute {changed stage} {
-    global flow_dir
+    global flow_dir via_in_pin
     set block [ord::get_db_block]
     set touched 0
     foreach inst $changed {
@@ -74,7 +74,7 @@ proc eco_reroute {changed stage} {
     set attempts 0
     while 1 {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $flow_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        set failed [catch {detailed_route {*}$via_in_pin -output_drc $flow_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
         set route_log [utl::teeStringEnd]
         if {!$failed} break
         if {[incr attempts] > 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {

@@ -77,7 +77,7 @@ foreach inst [block_cells] {
 set ::clock_tree_built 0
 read_constraints constraints/lappet_mbp_func.sdc
 set ::clock_tree_built 1
-pin_access
+pin_access {*}$via_in_pin
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/11_congestion_first.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_balance "global route"

@@ -4,6 +4,13 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
+# PIN ACCESS
+# Every via onto a standard cell's M1 pin lies inside the pin's M1. A V1 landing that stands out of the pin leaves
+# short edges a few nanometres from the cell's other M1, closer than the design rule manual's spacing at short edges
+# (25 nm tip to side, 27 and 31 nm tip to tip), which the technology LEF does not give the router. Pin access,
+# the detailed route and every ECO route take these options.
+set via_in_pin {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+
 # PHYSICAL VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

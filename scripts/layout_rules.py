@@ -162,8 +162,15 @@ def main():
                 markers.insert(pya.Box(*key[3:]).enlarged(1, 1))
             at_vias = markers.interacting(vias[layer]).count() if own else 0
             kit_cells = markers.interacting(kit[layer]).count() if own else 0
+            # A gap within 2 nm of one that the kit's cells break alone is that gap, narrowed by the design's metal.
+            kit_markers = pya.Region()
+            for key in kit_found:
+                if key[0] == rule:
+                    kit_markers.insert(pya.Box(*key[3:]).enlarged(int(round(0.002 / dbu)), int(round(0.002 / dbu))))
+            narrowed = markers.interacting(kit_markers).count() if own and kit_found else 0
             lines.append(f"{layer}.{rule} gaps {len(own)} (at a via's landing {at_vias}, touching the kit's cells "
-                         f"{kit_cells}; inside the kit's cells alone, not counted: {kit_only})")
+                         f"{kit_cells}, narrowing a gap that the kit's cells break alone {narrowed}; "
+                         f"inside the kit's cells alone, not counted: {kit_only})")
             for key, (gap, a, b) in own:
                 lines.append(f"    at ({key[1] * dbu:.3f}, {key[2] * dbu:.3f}) um: "
                              f"{gap:.1f} nm between edges of {a:.0f} and {b:.0f} nm")

@@ -576,3 +576,30 @@ The analysis is at SS. The limits are 3% of the supply on each rail
 jitter budget assumes. The kit gives M8, M9 and V8 no resistance, so the flow
 and sign-off both take 0.401 ohm a square for M8 and M9 and 6.3 ohm a cut for
 V8. IR figures are estimates for that reason.
+
+Layout rules beyond the deck
+----------------------------
+
+The kit has no sign-off deck. Sign-off runs the flow's KLayout deck on a
+sample of the die's windows, and that deck drops the markers of the design
+rule manual's spacing rules that depend on the lengths of the two facing
+edges whenever a marker touches an edge of another length class, so a gap at
+a line end is not seen on M1 to M3 (tip to side 25 nm, tip to tip 27 and
+31 nm) or on M8 and M9 (43 and 46 nm beside edges under 80 nm). The
+technology LEF does not give these rules to the router either. The project's
+``layout-rules`` check (scripts/layout_rules.py) measures them over the whole
+die of the signed GDS, together with the rule that every V1 to V8 cut lies
+inside both its metals, and counts every gap that the design's metal makes;
+gaps inside the kit's cells alone are listed and not counted. Two choices of
+the layout follow from it:
+
+- The M5 straps of a pair stand six M3 pitches apart (Power).
+- Every via onto a standard cell's pin lies inside the pin's M1 (pin access,
+  the detailed route and the ECO routes take ``-via_in_pin_bottom_layer M1
+  -via_in_pin_top_layer M1``, flow/settings.tcl), because a V1 landing that
+  stands out of a pin leaves short edges a few nanometres from the cell's
+  other M1.
+
+The check does not measure gaps to the pins of the SRAMs and the PHY, which
+are black boxes with no metal in the GDS, nor the M4 to M7 tip rules of
+adjacent tracks, which the deck codes and sign-off does not judge.

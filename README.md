@@ -280,7 +280,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it as `make -j8 ci THREADS=6 SIGNOFF_JOBS=15`): the reference model's checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and its fault cases, the scan flush, the reset X check and the SLVT share |
+| `make ci` | The test command (CI runs it as `make -j8 ci THREADS=6 SIGNOFF_JOBS=15`): the reference model's checks, the layout rules check's fault cases, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and its fault cases, the scan flush, the reset X check and the SLVT share |
 | `make detail_place` | Synthesis to detailed placement, one checkpoint per stage in build/flow |
 | `make signoff` | Every stage from a clean checkout to GDS and the ECO, the hand-off views, the whole `signoff` run and the project's own checks (eight threads by default; `SIGNOFF_RECORD=--record` writes runs/signoff.csv) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
@@ -288,6 +288,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make clock-figures` | Clock figures of one stage's database at SS, TT and FF (flow/clock_figures.tcl); the flow writes them after the tree, global route and the ECO as `STAGE.clock` |
 | `make clock-picture` | runs/clock_tree.png from a database (`CLOCK_PICTURE_DB`) |
 | `make model-check` | The reference model's checks and the test that the committed cases are current |
+| `make layout-rules` | Whole-die layout rules on the signed GDS that sign-off's deck does not measure (scripts/layout_rules.py, report in build/checks/layout_rules.txt): every V1 to V8 cut inside both its metals, and the design rule manual's spacing at short edges on M1 to M3, M8 and M9; one of the own checks of `make signoff` |
+| `make layout-rules-faults` | The layout rules check on made-up layouts (scripts/layout_rules_cases.py): a good one and one with a gap inside a standard cell only must pass, and one damaged copy for each of M2 tip to side, M3 tip to tip, M8 short edge and a V8 cut outside its M9 must fail for its damage |
 
 ## Layout of the repository
 

@@ -38,12 +38,25 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
+# The guides that the first round leaves do not always reach every pin of a net that it changed, and the repair's
+# rebuffering builds its trees from the global routes (RSZ-0074 on such a net stopped this stage). A global route of
+# the whole design first gives every net routes to all its pins; the detailed wires stay, and only the nets of
+# changed cells are routed again below.
+global_route -allow_congestion -congestion_report_file $flow_dir/13_eco_again_congestion_start.rpt
 global_route -start_incremental
 
 # REPAIR
-# As in the first round: setup to 20 ps on the estimates, hold to 12 ps with setup kept 15 ps clear.
+# As in the first round: setup to 20 ps on the estimates, hold to 12 ps with setup kept 15 ps clear. Should the
+# rebuffering still find a net whose global route misses a pin (RSZ-0074), the setup repair goes on without
+# buffering; any other error stops the stage.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 6 -skip_last_gasp
+if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 6 -skip_last_gasp} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+        error $message
+    }
+    puts "setup repair stopped on a net without a full global route ($message); going on without buffering"
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 6 -skip_last_gasp -skip_buffering
+}
 repair_timing -hold -setup_margin 15 -hold_margin 12 -max_buffer_percent 3
 report_crossing_bounds
 report_stage_figures 13_eco_again_repair

@@ -38,17 +38,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
-# The guides that the first round leaves do not always reach every pin of a net that it changed, and the repair's
-# rebuffering builds its trees from the global routes (RSZ-0074 on such a net stopped this stage). A global route of
-# the whole design first gives every net routes to all its pins; the detailed wires stay, and only the nets of
-# changed cells are routed again below.
-global_route -allow_congestion -congestion_report_file $flow_dir/13_eco_again_congestion_start.rpt
 global_route -start_incremental
 
 # REPAIR
-# As in the first round: setup to 20 ps on the estimates, hold to 12 ps with setup kept 15 ps clear. Should the
-# rebuffering still find a net whose global route misses a pin (RSZ-0074), the setup repair goes on without
-# buffering; any other error stops the stage.
+# As in the first round: setup to 20 ps on the estimates, hold to 12 ps with setup kept 15 ps clear. The repair's
+# rebuffering builds its trees from the global routes, and it can stop on a net whose route it finds to reach fewer
+# pins than the net has (RSZ-0074, on a net of four pins in the full run of commit f90ddcb, also after a global
+# route of the whole design). The setup repair then goes on without buffering; any other error stops the stage.
 repair_design -slew_margin 5 -cap_margin 5
 if {[catch {repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 6 -skip_last_gasp} message]} {
     if {![string match "*RSZ-0074*" $message]} {

@@ -268,3 +268,23 @@ clocks, so their hold column is empty. Area is standard-cell area without fill.
      - 0 router
      - 5,533
      - eco_02.rst
+   * - full_11
+     - f90ddcb
+     - ECO second round (stopped by RSZ-0074); layout-rules on the routed GDS: 10,668 M1 gaps
+     - -15.6 (flow extraction, after the first round)
+     - -26
+     - +14.3 / +9.8
+     - 0
+     - 0 router
+     - 5,622
+     - full_11.rst
+   * - full_12
+     - a23225a
+     - sign-off, SIGNOFF PASS; own check layout-rules failed (166 M1 gaps)
+     - +19.1
+     - 0
+     - +17.2 / +6.1
+     - 0
+     - 0 router, 0 deck
+     - 5,627
+     - full_11.rst

@@ -26,14 +26,57 @@ delay stages over the macros.
 
 ## Status
 
-Release 1.0 is the signed-off release. `make signoff THREADS=8
+Release 1.0 (commit 708554e) is the last release, and its layout has faults
+that its sign-off did not show (next subsection); main mends them, but the
+twelfth full run of main still misses one own check, so there is no new
+release.
+
+### Layout faults after release 1.0
+
+The supply grid of release 1.0 and of main up to commit 2170fc3 breaks the
+kit's rule V8.AUX.1: where the core's VSS straps on M8 end 24 nm inside the
+M9 strap at the PHY's west edge, pdngen put six V8 arrays (84 cuts) whose
+cuts stand out of the M9. Sign-off's deck reads a die this size in sampled
+windows, and its drc check passed on release 1.0, so its windows did not
+cover the six arrays. The deck also
+drops the design rule manual's spacing rules at short edges (Plan, Layout
+rules beyond the deck). The `layout-rules` own check now measures both over
+the whole die (scripts/layout_rules.py). Its figures, from runs/full_11.rst:
+
+| Layout | Cuts outside their metal | Gaps at short edges |
+|---|---|---|
+| grid of commit 2170fc3 (release 1.0's `flow/pdn.tcl`), grid stage only | 84 (V8) | none on the grid alone; the VDD landings of the M3 stacks had a usable track 21 nm away, where 25 nm is the rule |
+| eleventh run (f90ddcb: vias outside their metal removed, M5 straps 0.216 um apart), routed | 0 | 10,668 on M1, all at V1 landings on the cells' pins; 0 on M2, M3, M8, M9 |
+| twelfth run (a23225a: vias onto pins inside the pin's M1), final | 0 | 166 on M1 (tip to side, 18 nm against 25 nm), all at V1 landings (in the two places read, in the inner corner of an L-shaped output pin); 0 on M2, M3, M8, M9 |
+
+The 166 gaps are a miss: `layout-rules` fails on the twelfth run, and
+without every own check passing no release is made. The twelfth run
+(`make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_RECORD=--record` in a fresh
+clone of commit a23225a, no step by hand) gave **SIGNOFF PASS** (29 checks
+passed; frozen, antenna, levels, faults and record not applicable), and every
+other own check passed. Against release 1.0 it has setup +19.1 ps at SS
+(+0.5), hold +17.2 / +14.7 / +6.1 ps at SS / TT / FF (+14.6 / +15.8 /
++4.0), 5,627.4 um2 of standard cells (5,613.4) and 521,175 um of routed wire
+(517,470). runs/signoff.csv is now that run's. A sign-off drc with
+`--seed 1`, whose windows cover the first place of the V8 fault, passed on
+its final views. The M1 gaps left are where the router's via-in-pin option
+still lets a landing stand out of an L-shaped pin. An end-of-line rule on M1
+for the router is the untried step on this design (runs/full_11.rst,
+Diagnosis).
+
+The ECO's second round goes on without buffering when the repair's
+rebuffering stops on a net whose global route misses pins (RSZ-0074), which
+stopped the eleventh run; this came after the twelfth run's commit and did
+not act in it (its second round met no such error), so at main's head the
+flow differs from the twelfth run's only on that error path.
+
+Release 1.0 was signed off as follows. `make signoff THREADS=8
 SIGNOFF_RECORD=--record` in a fresh clone of commit 708554e, with the locked
 limits beside it and no step by hand, gave **SIGNOFF PASS** (29 checks passed;
 frozen, antenna, levels, faults and record not applicable, with their
 reasons) and every own check passed, and `signoff run
 signoff/lappet_mbp.toml --release` on a copy of its final views gave **SIGNOFF
-PASS** with 30 checks passed (runs/full_07.rst). runs/signoff.csv is that
-run's.
+PASS** with 30 checks passed (runs/full_07.rst).
 
 The flow on main after release 1.0 builds a new clock tree and a new ECO
 (next section), which are **not released**. Its ninth full run
@@ -51,11 +94,14 @@ result (runs/eco_02.rst, trial F) it took the standard-cell area 1.7% under
 release 1.0's and the TT hold to +17.4 ps, but the routed wire stays above
 release 1.0's (518,177 against 517,470 um in a trial sign-off). No release is made that is worse than 1.0 on
 any sign-off figure, so there is no release 1.1: the wire length is the
-figure that keeps it back. No full run of main's flow from a fresh clone has
-reached the ECO since the ninth; the tenth (c6ed2de) gave the ninth run's
+figure that keeps it back. The tenth full run (c6ed2de) gave the ninth run's
 databases byte for byte up to the tree and its figures through the global
 route before it was stopped, and full runs of commits 1626e43 and 385ad3e
-were stopped in their first stages to free the machine for the trials. `signoff/pending` is empty.
+were stopped in their first stages to free the machine for the trials. The
+twelfth full run (a23225a, above and runs/full_11.rst) is the first of main's
+flow from a fresh clone through the trim stage and the whole sign-off; it
+carries the layout changes of the previous subsection as well, and its wire
+is 0.7% above release 1.0's. `signoff/pending` is empty.
 
 The reset X check runs on the netlist only; its RTL half is not run, because
 Icarus cannot read `rtl/ingress.sv` (the check prints this).
@@ -91,6 +137,16 @@ Known weaknesses, none of them a sign-off miss:
 - CI takes about 26 to 28 minutes: one compile of the bench's mutant build
   (a C++ function of about 60 MB) takes about 20 minutes on one core.
 - Five surviving mutants are listed in doc/verification.rst.
+- The GDS-against-database check of the finish stage (flow/gds_check.py)
+  ends with `sys.exit` and a message, and KLayout exits with status 0 on
+  that without printing the message, so a mismatch it finds neither shows
+  nor stops the stage (seen with a one-line script that calls
+  `sys.exit("text")` under `klayout -b`; the check itself was not run on a
+  bad GDS). scripts/layout_rules.py exits with a number for that
+  reason.
+- `layout-rules` does not measure gaps to the pins of the SRAMs and the PHY,
+  which have no metal in the GDS, nor the M4 to M7 tip rules of adjacent
+  tracks (coded in the deck, not judged by sign-off).
 
 ## After release 1.0: the clock tree on spine levels (not released)
 

@@ -3,7 +3,7 @@ Eleventh and twelfth full runs: layout faults that sign-off does not show
 
 The final GDS of commit 2170fc3 breaks the kit's rule V8.AUX.1 (each V8 cut
 inside M8 and M9) at (459.272, 70.539) um and further places, which the
-flow's deck sees but sign-off's windows did not sample, and the deck drops
+flow's deck flags but sign-off's sampled windows did not cover, and the deck drops
 the spacing rules of the design rule manual that depend on the lengths of
 the two facing edges (Plan, Layout rules beyond the deck). The project's
 ``layout-rules`` check (scripts/layout_rules.py) now measures both over the
@@ -21,7 +21,7 @@ session (``write_def`` and the flow's ``def2stream.py``, not committed) and
 measured with ``layout-rules``:
 
 - ``V8.AUX.1 cuts 167208 outside metal 84``, the first at
-  (459.272, 70.539) um, the place that the fault report names. The cuts
+  (459.272, 70.539) um, the first place named above. The cuts
   belong to six VSS via arrays ``via8_9_8_1600_14_1_114_114`` at x =
   459.284 um, one on each core M8 strap that crosses the PHY's rows: the
   straps end at 459.304 um, 24 nm inside the M9 strap at 459.28 to
@@ -87,7 +87,7 @@ In the eleventh run's routed GDS every counted M1 gap lay where a V1
 landing (the via's M1, 18 by 22 nm) stands partly out of the pin it serves,
 leaving edges of a few to 22 nm that face the cell's other M1 closer than the
 manual allows. The kit's cells alone break none of these rules in the check's
-measure. On the placed database, pin access with
+measure. On the eleventh run's database after the clock tree, pin access with
 ``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1`` found an access
 point for each of the 145,051 pins (``#stdCellPinNoAp = 0``), and the
 twelfth run uses it in pin access, the detailed route and the ECO routes.
@@ -207,15 +207,18 @@ build/signoff/drc_seed1`` on the twelfth run's final views, beside its
 sign-off: ``PASS drc 3 of 3 items passed``, the deck on 266 of the die's
 1,326 windows, 52,623 markers in 17 rules that stock blocks break too, not
 judged. One of its windows (window 203, 449.0 to 464.1 um by 67.2 to
-78.6 um, read from the extent of its small shapes) holds the first place of
-the fault report, (459.272, 70.539) um.
+78.6 um, read from the extent of its small shapes) holds the first place
+named at the top, (459.272, 70.539) um.
 
 Diagnosis on the flow's stock design
 ------------------------------------
 
 To find what the router needs, OpenROAD-flow-scripts' own ``gcd`` design on
-ASAP7 was run to GDS three times in scratch folders outside the project
-(nothing of it is committed) and measured with ``layout-rules``:
+ASAP7 was run to GDS in scratch folders outside the project (nothing of it
+is committed) and measured with ``layout-rules``. The end-of-line rule's run
+was made twice, because the platform's setting of ``TECH_LEF`` overrode the
+design's on the first try, which then equalled the stock run; it took effect
+when given on make's command line.
 
 - stock: 112 M1 gaps (84 tip to side, 19 and 9 tip to tip), all at V1
   landings, and 8 M3 gaps at its supply stacks' landings;

@@ -229,4 +229,14 @@ when given on make's command line.
 A second via from M1 to M2 with its M1 landing turned across (22 by 18 nm),
 offered to the router in an additional LEF, was taken by the router and left
 112 M1 gaps (86, 18 and 8). On this design the via-in-pin options took the M1
-gaps from 10,668 to 166; the end-of-line rule was not tried on it.
+gaps from 10,668 to 166.
+
+The end-of-line rule was then tried on this design with the via-in-pin
+options: the flow of commit 2e1163a, its technology LEF replaced in
+``flow/settings.tcl`` by a copy with that rule (a change that was not
+committed), run from synthesis to the detailed route and the first final
+views at twelve threads. The detailed route ended with no violations
+(1,565 s), and ``layout-rules`` on that GDS counted 167 M1 gaps tip to side,
+as the twelfth run's GDS of the same stage did (167): the rule does not
+reach these landings, whose protruding edges are not line ends in the LEF's
+sense.

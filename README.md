@@ -61,8 +61,8 @@ other own check passed. Against release 1.0 it has setup +19.1 ps at SS
 `--seed 1`, whose windows cover the first place of the V8 fault, passed on
 its final views. The M1 gaps left are where the router's via-in-pin option
 still lets a landing stand out of an L-shaped pin. An end-of-line rule on M1
-for the router is the untried step on this design (runs/full_11.rst,
-Diagnosis).
+in a copy of the technology LEF, tried with it to the detailed route, left
+them as they were (167 at that stage in both; runs/full_11.rst, Diagnosis).
 
 The ECO's second round goes on without buffering when the repair's
 rebuffering stops on a net whose global route misses pins (RSZ-0074), which

@@ -6,7 +6,7 @@ INPUTS_11_global_route := flow/global_route.tcl flow/clock_balance.tcl flow/corn
 INPUTS_12_detail_route := flow/detail_route.tcl flow/settings.tcl
 INPUTS_final := flow/finish.tcl flow/gds_check.py flow/settings.tcl
 INPUTS_13_eco := flow/eco_skew.tcl flow/spef_splice.py flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl \
-	flow/eco_again.tcl flow/eco_trim.tcl flow/eco_trim_shift.tcl flow/eco_trim_hold.tcl flow/routed_timing.tcl flow/extract.tcl flow/corners.tcl flow/figures.tcl flow/clock_figures.tcl \
+	flow/eco_again.tcl flow/eco_trim.tcl flow/pin_vias.py flow/eco_trim_shift.tcl flow/eco_trim_hold.tcl flow/routed_timing.tcl flow/extract.tcl flow/corners.tcl flow/figures.tcl flow/clock_figures.tcl \
 	flow/settings.tcl $(SDC)
 INPUTS_handoff := flow/handoff.tcl flow/settings.tcl $(SDC) views/phy_views.py sim/d2d_tx_phy.sv
 
@@ -39,6 +39,9 @@ $(FLOW_DIR)/12_detail_route.odb: $(FLOW_DIR)/12_detail_route.sig | $(FLOW_DIR)/1
 	$(call stage,12_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 # The first final views come from the routed database, and the ECO stage writes them again from 13_eco.odb.
+# After the ECO's rounds, flow/pin_vias.py moves the V1 vias whose landing, standing out of a standard cell's pin,
+# makes a gap at a short edge on M1, and writes 13_eco.odb again; the ECO's figures and 13_eco.spef are from before
+# that step, which adds a few tens of nanometres of M2 and M3 to each net that it touches.
 $(FLOW_DIR)/final.sig.done: $(FLOW_DIR)/final.sig | $(FLOW_DIR)/12_detail_route.odb
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
 	cp $(FLOW_DIR)/final.sig $@
@@ -49,6 +52,7 @@ $(FLOW_DIR)/13_eco.odb: $(FLOW_DIR)/13_eco.sig | $(FLOW_DIR)/final.sig.done
 	$(call stage,13_eco,$(OPENROAD) flow/eco.tcl)
 	$(call stage,13_eco_again,$(OPENROAD) flow/eco_again.tcl)
 	$(call stage,13_eco_trim,$(OPENROAD) flow/eco_trim.tcl)
+	$(call stage,13_eco_pin_vias,openroad -no_init -python -exit flow/pin_vias.py)
 	$(call stage,finish_eco,FINISH_FROM=13_eco $(OPENROAD) flow/finish.tcl)
 	$(call clock_figures,13_eco,$(FLOW_DIR)/13_eco.spef)
 

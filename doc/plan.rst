@@ -590,16 +590,34 @@ technology LEF does not give these rules to the router either. The project's
 ``layout-rules`` check (scripts/layout_rules.py) measures them over the whole
 die of the signed GDS, together with the rule that every V1 to V8 cut lies
 inside both its metals, and counts every gap that the design's metal makes;
-gaps inside the kit's cells alone are listed and not counted. Two choices of
-the layout follow from it:
+gaps inside the kit's cells alone are listed and not counted. Three choices
+of the layout follow from it:
 
 - The M5 straps of a pair stand six M3 pitches apart (Power).
-- Every via onto a standard cell's pin lies inside the pin's M1 (pin access,
-  the detailed route and the ECO routes take ``-via_in_pin_bottom_layer M1
-  -via_in_pin_top_layer M1``, flow/settings.tcl), because a V1 landing that
-  stands out of a pin leaves short edges a few nanometres from the cell's
+- Pin access, the detailed route and the ECO routes take
+  ``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1`` (flow/settings.tcl),
+  so that the router puts its V1 landings on the pins rather than beside
+  them, where they would leave short edges a few nanometres from the cell's
   other M1.
+- After the ECO's rounds, flow/pin_vias.py moves the V1 vias whose landing
+  still makes such a gap. A V1 landing is 22 nm along the cell's height and
+  an M2 track crosses an 18 nm pin bar that runs along the tracks 9 nm off
+  the bar's middle, so a landing on such a bar stands 11 nm out of it. Where
+  it stands into the notch of a C-shaped output pin (the AND4x1, AND5x1 and
+  OR5x1 cells in the twelfth full run), it cuts the bar's edge into a piece of 36 nm or less, which
+  faces the cell's other M1 18 nm away, where the manual asks 25 nm. The
+  script finds these landings on the LEF views, and moves each via to the
+  nearest place where its landing lies inside one rectangle of the pin: along
+  its M2 track, or onto another track joined to the net's M3 by a new V2. A
+  move is made only where it adds no gap on M1 to M3 under the manual's
+  spacing rules (18 nm, the short-edge rules and 20 nm corner to corner) and
+  keeps the V1 and V2 cut spacing (18 nm aligned, 27 nm corner to corner);
+  a landing that cannot be moved so is listed in
+  build/flow/13_eco_pin_vias.txt and left for ``layout-rules`` to count.
 
 The check does not measure gaps to the pins of the SRAMs and the PHY, which
 are black boxes with no metal in the GDS, nor the M4 to M7 tip rules of
-adjacent tracks, which the deck codes and sign-off does not judge.
+adjacent tracks, which the deck codes and sign-off does not judge, nor the
+corner-to-corner spacing (M1.S.6 to M3.S.6, 20 nm), which the deck codes but
+drops where its marker touches a gap of under 20 nm between two edges longer
+than 36 nm.

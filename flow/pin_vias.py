@@ -11,17 +11,21 @@ faces the cell's other M1 closer than the design rule manual's spacing at short 
 M1.S.3 to S.5, tip to tip 27 and 31 nm), which the technology LEF does not give the router.
 
 For each V1 landing on a pin, the script measures these rules on the cells' LEF M1 (pins and obstructions), the
-other V1 landings and the M1 of the supply nets near the landing, with and without it. A landing that adds a gap is
-moved along its M2 track to the nearest place where its M1 lies inside one rectangle of the pin and adds no gap,
-and an M2 segment joins the old place to the new one. A move is made only where:
+other nets' V1 landings and wires and the supply nets' M1 near the landing, with and without it. A landing that
+adds a gap is moved to the nearest place where its M1 lies inside one rectangle of the pin: along its M2 track
+first, with an M2 segment from the old place to the new one; else onto one of the two tracks above or below,
+where the net's M3 at a V2 of the net on the old track (at the old place, or joined to it by the net's M2) is
+lengthened to the new track, a new V2 is put there and an M2 segment joins it to the via. A move is made only
+where:
 - the net's wire draws the via in a path of its own (the detailed router's form) and draws no other M1 there;
-- no V1 cut of another via lies within 27 nm of the new cut where their projections overlap (the manual's V1.S.1,
-  18 nm on one track and 27 nm across tracks), nor within 27 nm corner to corner. The new via's M2 runs 5 nm or
-  more past its cut along the track, which makes that corner rule V1.S.2 (23 nm, both cuts with such an end cap) or
-  V1.S.4 (27 nm, one without); V1.S.3 (30 nm) is for two cuts without. The old place of each such via stands
-  28.5 nm corner to corner from a cut of the supply rail beside it, as do the router's vias on that track;
-- the new M2 (the via's landing and the joining segment) adds no gap on M2 under the same rules, measured the
-  same way on the M2 of all nets and the supply rails near it.
+- the new metal adds no pair of edges on M1, M2 or M3 that breaks the manual's spacing (18 nm, the short-edge
+  rules above, and 20 nm corner to corner), measured the same way on all nets' metal and the supply nets' metal
+  near it;
+- no other V1 or V2 cut stands within 18 nm of the new cut where their projections overlap (the manual's V1.S.1
+  and V2.S.1 for aligned cuts), nor within 27 nm corner to corner. The new via's metal runs 5 nm or more past its
+  cut along the track, which makes the corner rule V1.S.2 (23 nm, both cuts with such an end cap) or V1.S.4
+  (27 nm, one without), and the same for V2; V1.S.3 (30 nm) is for two cuts without. The old place of such a via
+  stands 28.5 nm corner to corner from a cut of the supply rail beside it, as do the router's vias on that track.
 A landing that adds a gap and cannot be moved so is listed and left; the layout-rules check on the GDS then fails.
 
 The whole-die check of the streamed GDS (scripts/layout_rules.py) is the judge of the result; this script reads

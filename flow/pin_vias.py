@@ -18,6 +18,7 @@ where the net's M3 at a V2 of the net on the old track (at the old place, or joi
 lengthened to the new track, a new V2 is put there and an M2 segment joins it to the via. A move is made only
 where:
 - the net's wire draws the via in a path of its own (the detailed router's form) and draws no other M1 there;
+- the new metal touches no metal of another net, nor the cell's M1 other than the pin;
 - the new metal adds no pair of edges on M1, M2 or M3 that breaks the manual's spacing (18 nm, the short-edge
   rules above, and 20 nm corner to corner), measured the same way on all nets' metal and the supply nets' metal
   near it;
@@ -291,8 +292,8 @@ def main():
                 shapes.append((g.getTechLayer(), (g.xMin(), g.yMin(), g.xMax(), g.yMax()), None))
             masters[master.getName()] = shapes
         apply = transform(inst)
-        for layer, box, _ in masters[master.getName()]:
-            add(layer, apply(box), ("cell", inst.getName()))
+        for layer, box, term in masters[master.getName()]:
+            add(layer, apply(box), ("cell", inst.getName(), term))
 
     # SUPPLY NETS
     for net in block.getNets():
@@ -383,6 +384,17 @@ def main():
         old = near(layer, window, 100, exclude)
         return bool(gap_pairs(old + list(boxes), window, rules) - gap_pairs(old, window, rules))
 
+    def short(layer, boxes, name, pin):
+        """Metal of another net, or of the cell other than the pin, that the new boxes touch"""
+        for b in boxes:
+            for box, owner in index[layer.getName()].query(b):
+                if not touches(box, b):
+                    continue
+                if owner[0] == "net" and owner[1] == name or owner[0] == "cell" and owner[1:] == pin:
+                    continue
+                return f"the new {layer.getName()} touches {owner[0]} {owner[1]}"
+        return None
+
     def cut_clash(layer, cut, exclude=None):
         for box, owner in index[layer.getName()].query(enlarge(cut, CUT_CORNER, CUT_CORNER)):
             if owner != exclude and too_close(box, cut):
@@ -451,9 +463,15 @@ def main():
                     nx = min(max(x, r[0] + half_w), r[2] - half_w)
                     for distance, xm in ([(0, x)] if track == 0 else joins):
                         choices.append((abs(track), abs(nx - x), distance, nx, ny, xm))
-        if not joins:
-            choices = [c for c in choices if c[4] == y] or choices
-        reasons = [] if joins else ["no V2 of the net on the old track joined to the old place"]
+        # Last, places on the via's own track between the old place and a place inside the pin, farthest first:
+        # the landing then stands out of the pin less, and the gap test above judges what is left of it.
+        for r in rects:
+            if r[1] <= y - lower and r[3] >= y + upper and r[2] - r[0] >= 2 * half_w:
+                inside = min(max(x, r[0] + half_w), r[2] - half_w)
+                step = 1 if inside > x else -1
+                for nx in range(inside - step, x, -step):
+                    choices.append((3, -abs(nx - x), 0, nx, y, x))
+        reasons = []
         done = False
         for _, _, _, nx, ny, xm in sorted(choices):
             where = f"({nx / 1000:.3f}, {ny / 1000:.3f})"
@@ -462,6 +480,8 @@ def main():
             m2_box = via_boxes(via, m2)[0]
             new[m2].append((min(xm, nx) + m2_box[0], ny + m2_box[1], max(xm, nx) + m2_box[2], ny + m2_box[3]))
             added = [["PATH", m2, ops[j - 1][2]], ["POINT", xm, ny, ("new", i, 0)], ["POINT", nx, ny, ("new", i, 1)]]
+            if not covered(new[m1][0], rects):
+                where += " (landing partly out of the pin)"
             if ny != y:
                 # Another track: the net's M3 at xm reaches the new track, through a new V2 at (xm, ny).
                 where += f" joined at x {xm / 1000:.3f}"
@@ -477,7 +497,10 @@ def main():
                     added += [["PATH", m3, ops[j - 1][2]], ["POINT", xm, y, ("new", i, 4)],
                               ["POINT", xm, ny, ("new", i, 5)]]
             failed = None
-            if adds_gap(m1, new[m1], own):
+            pin_key = (iterm.getInst().getName(), iterm.getMTerm().getName())
+            for layer in (m1, m2, m3):
+                failed = failed or short(layer, new[layer], name, pin_key)
+            if not failed and adds_gap(m1, new[m1], own):
                 failed = "the landing adds an M1 gap"
             for layer, cut in cuts.items():
                 failed = failed or (cut_clash(layer, cut, own) and f"{cut_clash(layer, cut, own)} too close")
@@ -502,7 +525,9 @@ def main():
             done = True
             break
         if not done:
-            report.append(f"left {place}: " + ("; ".join(reasons) if reasons else "no pin rectangle holds the landing"))
+            more = f"; and {len(reasons) - 4} more places" if len(reasons) > 4 else ""
+            report.append(f"left {place}: " + ("; ".join(reasons[:4]) + more if reasons
+                                                else "no pin rectangle holds the landing"))
             left += 1
 
     # NEW WIRES

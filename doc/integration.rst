@@ -8,8 +8,8 @@ sits inside the block at the east edge. These notes give what the chip team
 needs beyond the LAPPET-MBP interface specification, which remains the
 reference for behaviour at the ports.
 
-The figures below come from the final database of the seventh full run
-(runs/full_07.rst, commit 708554e), the database of release 1.0, whose
+The figures below come from the final database of the thirteenth full run
+(runs/full_13.rst, commit 45588e1), the database of release 1.1, whose
 sign-off gave SIGNOFF PASS. The pin and clock tables are generated from the
 hand-off folder by ``make integration-tables``.
 
@@ -20,25 +20,26 @@ Exit criteria
    :header-rows: 1
 
    * - Criterion
-     - Figure in the seventh full run (runs/full_07.rst, commit 708554e)
+     - Figure in the thirteenth full run (runs/full_13.rst, commit 45588e1)
      - Evidence
    * - PHY interface
-     - ``tx_data`` and ``tx_valid`` meet setup by 315.2 ps at SS and hold by
-       55.3 ps at FF at the PHY pins; ``link_up`` into the core meets setup by
-       589.1 ps at SS and hold by 135.0 ps at FF; the lanes and ``d2d_fclk``
-       carry no constraint, with the reason in the SDC; the clock reaches the
-       PHY's clk pin 167.3 ps ahead of the registers' mean at SS and 100.7 ps
-       at FF, against the 140 ps of its Liberty
+     - ``tx_data`` and ``tx_valid`` meet setup by 346.9 ps at SS and hold by
+       57.7 ps at FF at the PHY pins; ``link_up`` into the core meets setup by
+       717.0 ps at SS and hold by 42.4 ps at SS and 101.3 ps at FF; the lanes
+       and ``d2d_fclk`` carry no constraint, with the reason in the SDC; the
+       clock reaches the PHY's clk pin 146.5 ps ahead of the registers' mean
+       at SS and 82.1 ps at FF (the flow's clock figures after the ECO),
+       against the 140 ps of its Liberty
      - sign-off slack, ``make phy-slack``, ``make handoff-timing``
    * - Static IR
-     - 2.24% VDD drop and 2.36% VSS rise on the die (limit 3%), 1.60% and
-       1.81% at the PHY's supply pins (limit 2%), with the PHY's 35 mW and
+     - 2.20% VDD drop and 2.12% VSS rise on the die (limit 3%), 1.60% and
+       1.80% at the PHY's supply pins (limit 2%), with the PHY's 35 mW and
        every macro's draw
      - sign-off ir, ``make phy-ir``
    * - Sustained workload
      - 374.95 M events/s at a fixed latency of 12 cycles, matching the
        reference model, on the RTL and the final netlist; its activity gives
-       the power (215.2 mW) and the drop
+       the power (214.9 mW) and the drop
      - sign-off bench, gatesim, power and ir
    * - Hand-over
      - every view below built by ``make handoff`` from the final database;
@@ -98,11 +99,12 @@ Notes on the views:
   hand-off SDC picks one for all three corners, so port path slacks differ
   by up to 1.7 ps. ``make handoff-timing`` reads the hand-off views alone
   (netlist, SPEF, SDC, the PHY's Liberty and the kit's Liberty). On the
-  seventh run's views it gives, in ps, func setup +0.5 / +146.7 / +185.4 and
-  hold +14.6 / +15.6 / +4.0 at SS / TT / FF, and shift hold +10.7 / +18.4 /
-  +10.3; sign-off gives +0.5 / +147.0 / +185.4, +14.6 / +15.8 / +4.0 and
-  +10.7 / +15.8 / +4.0 (runs/full_07.rst). Through the PHY's ``link_up`` pin
-  it gives setup +589.1 ps at SS and hold +135.0 ps at FF.
+  thirteenth run's views it gives, in ps, func setup +19.1 / +146.7 / +185.6
+  and hold +15.7 / +14.8 / +6.1 at SS / TT / FF, and shift hold +10.1 /
+  +14.8 / +6.1; sign-off gives +19.1 / +147.6 / +185.8, +17.2 / +14.7 / +6.1
+  and +10.1 / +14.7 / +6.1 (runs/full_13.rst). Through the PHY's ``link_up``
+  pin it gives setup +717.0 ps at SS and hold +42.4 ps at SS and +101.3 ps
+  at FF.
 - The SRAM views are typical only and are derated by 10% each way, so every
   timing figure through an SRAM is an estimate.
 
@@ -190,10 +192,10 @@ period. In shift the tester drives both at 5.0 ns in phase.
 
 The block's tree starts at the clock port, and the chip must not balance the
 block's registers or the PHY's clock on its own. The insertion delay at each
-port register group is given below. In the seventh full run sign-off found
-every port register of ``clk`` within 41.8 ps of the registers' mean at SS,
-35.9 ps at TT and 32.7 ps at FF, against 44.5 ps, and the worst is
-``st_link_up``.
+port register group is given below. In the thirteenth full run sign-off
+found every port register of ``clk`` within 23.6 ps of the registers' mean at
+SS (``st_link_up``), 20.2 ps at TT and 19.7 ps at FF (``u_ingress.e0_valid``),
+against 44.5 ps.
 
 .. include:: integration_clocks.rst
 
@@ -223,7 +225,7 @@ Scan
 ----
 
 The block has full scan with 16 chains from ``scan_in[i]`` to
-``scan_out[i]``. The seventh full run has 4,539 flops in chains of 283 and 284,
+``scan_out[i]``. The thirteenth full run has 4,539 flops in chains of 283 and 284,
 with five lockup latches where a chain passes from ``clk`` to ``ctl_clk``.
 
 .. list-table::
@@ -364,8 +366,8 @@ data-sheet figures for the PHY team to confirm.
      - Draw from the data sheet, the spread over the straps ours
    * - Bumps over the PHY
      - Ten 16 um bumps in two columns over the PHY (see Supply and bump
-       sites). With them the seventh run's analysis gives 1.60% VDD drop and
-       1.81% VSS rise at the PHY, within its 2%. The analysis gives the PHY
+       sites). With them the thirteenth run's analysis gives 1.60% VDD drop and
+       1.80% VSS rise at the PHY, within its 2%. The analysis gives the PHY
        one value a net, so the drop along its straps is not seen
      - Ours, for the chip's bump plan
    * - Data timing
@@ -410,9 +412,10 @@ not state:
   (clock table above).
 - The clock reaches the PHY's ``clk`` pin earlier than the 140 ps lead that
   its Liberty asks for. The tree sets the pin 140 ps ahead of the registers'
-  mean at SS on placement estimates. On the seventh run's routed and extracted
-  database it is 167.3 ps ahead at SS and 100.7 ps at FF, and the PHY's pins
-  meet setup by 315.2 ps at SS and hold by 55.3 ps at FF (``make phy-slack``).
+  mean at SS on placement estimates. On the thirteenth run's routed and
+  extracted database it is 146.5 ps ahead at SS and 82.1 ps at FF (the flow's
+  clock figures after the ECO), and the PHY's pins meet setup by 346.9 ps at
+  SS and hold by 57.7 ps at FF (``make phy-slack``).
 - The data sheet's 110 ps setup and 25 ps hold are taken against the PHY's
   internal clock, 140 ps after its ``clk`` pin, which is how its Liberty
   carries them. If they hold at the pin instead, the setup check passes 140 ps

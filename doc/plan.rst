@@ -608,8 +608,10 @@ of the layout follow from it:
   faces the cell's other M1 18 nm away, where the manual asks 25 nm. The
   script finds these landings on the LEF views, and moves each via to the
   nearest place where its landing lies inside one rectangle of the pin: along
-  its M2 track, or onto another track joined to the net's M3 by a new V2. A
-  move is made only where it adds no gap on M1 to M3 under the manual's
+  its M2 track, or onto another track joined to the net's M3 by a new V2,
+  or else along its track only as far into the pin as leaves no gap. A
+  move is made only where the new metal touches no other net's metal and
+  adds no gap on M1 to M3 under the manual's
   spacing rules (18 nm, the short-edge rules and 20 nm corner to corner) and
   keeps the V1 and V2 cut spacing (18 nm aligned, 27 nm corner to corner);
   a landing that cannot be moved so is listed in
@@ -618,6 +620,5 @@ of the layout follow from it:
 The check does not measure gaps to the pins of the SRAMs and the PHY, which
 are black boxes with no metal in the GDS, nor the M4 to M7 tip rules of
 adjacent tracks, which the deck codes and sign-off does not judge, nor the
-corner-to-corner spacing (M1.S.6 to M3.S.6, 20 nm), which the deck codes but
-drops where its marker touches a gap of under 20 nm between two edges longer
-than 36 nm.
+corner-to-corner spacing (M1.S.6 to M3.S.6, 20 nm), which the deck codes and
+sign-off's drc does not judge, because stock blocks break it too.

@@ -288,3 +288,13 @@ clocks, so their hold column is empty. Area is standard-cell area without fill.
      - 0 router, 0 deck
      - 5,627
      - full_11.rst
+   * - full_13
+     - 45588e1
+     - release 1.1: sign-off, SIGNOFF PASS, every own check passed (layout-rules: no gap at a short edge, no cut outside its metal)
+     - +19.1
+     - 0
+     - +17.2 / +6.1
+     - 0
+     - 0 router, 0 deck
+     - 5,627
+     - full_13.rst

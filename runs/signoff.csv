@@ -13,4 +13,4 @@ lappet_mbp,power_mw,214.906
 lappet_mbp,setup_slack_ns,0.019064
 lappet_mbp,synth_cells,36100
 lappet_mbp,timed_endpoints,21429
-lappet_mbp,wire_length_um,521175
+lappet_mbp,wire_length_um,521179
